@@ -1,0 +1,166 @@
+IWATE-DFU specification
+=======================
+
+IWATE-DFU executes decimal64 add, subtract, multiply and compare for one core
+of the mainframe processor. Two copies of the datapath run in lockstep, a
+checker compares them on every packet, and a mismatch restores the register
+file from its checkpoint and replays from the issue queue. The unit is one
+flat block, ``dfu``, on ASAP7 at 800 MHz (1.25 ns). doc/interface.rst gives
+what is seen at the ports. This document gives the structure behind them.
+
+Units
+-----
+
+==========================  ==================================================================
+Module                      Content
+==========================  ==================================================================
+``dfu``                     top level: instances and the wiring between units
+``dfu_issue``               input register, queue write with SEC-DED, credit count, dispatch,
+                            S1 correction and decode, S2 hold (scoreboard and serialization)
+``dfu_fpr``                 16 x 64 working FPRs and 16 x 64 checkpoint FPRs in flip-flops
+``dfu_datapath``            one copy of the datapath, S3 to S7, multiplier, P1 and P2
+                            (instantiated twice, ``u_dp_a`` and ``u_dp_b``)
+``dfu_checker``             S8 compare, commit, retry, trap and discard state, hard error,
+                            configuration registers, injection, RAS outputs
+``dfu_completion``          completion write stage with SEC-DED, buffer pointers, reads and
+                            the three-entry output FIFO
+``dfu_load_stage``          the 288-bit load-data register stage
+``dfu_secded_*``            (120,112) and (96,88) encoders and decoders
+``dfu_reset_sync``          three-stage reset synchronizer
+``dfu_clock_gate``          wrapper around the kit's integrated clock gate
+``dfu_sram_128x64``         wrapper around the ``fakeregfile_128x64`` macro
+==========================  ==================================================================
+
+Pipeline
+--------
+
+A packet is accepted into the input register, written into the issue queue in
+the next cycle, and read for dispatch from the cycle after that. From the
+queue read it passes eight stages to its commit.
+
+=====  ==============================================================================
+Stage  Work
+=====  ==============================================================================
+S1     queue macro output, SEC-DED correction, field decode, into the S2 register
+S2     FPR read, memory operand select, scoreboard and serialization hold, into the
+       operand registers of both copies
+S3     DPD decode of both operands, special classes, leading-zero counts
+S4     exponent difference, left shift of the larger-exponent operand into its leading
+       zeros, right shift of the other with guard, round and sticky
+S5     BCD add or subtract with digit carry lookahead, sign
+S6     one-digit normalization either way, round decision, 16-digit increment,
+       fold-down amount
+S7     exponent adjust, overflow, clamp, DPD encode, flags, condition code; the result
+       register loads and copy A's result writes the working FPR
+S8     compare the copies' checked words and valid bits, then commit or retry
+=====  ==============================================================================
+
+Each copy has its own valid bit in every stage, its own multiplier sequencing
+and its own copy of the packet's side information (tag and status hints).
+The issue side up to the S2 register is shared by both copies, and is covered
+by the queue's SEC-DED.
+
+Multiply
+--------
+
+A multiply leaves the add path after S3. It holds the multiplier for
+16/``MUL_DIGITS`` cycles, retiring ``MUL_DIGITS`` digits of B in each cycle
+into a decimal carry-save accumulator. P1 adds the accumulator and counts the
+product's digits, and P2 shifts the product right to 16 digits with guard,
+round and sticky, also below the subnormal threshold. The product then enters
+S6. Two rules keep the order and the rate:
+
+- A multiply waiting in S3 starts its first iteration in the cycle after the
+  previous multiply's last iteration, so independent multiplies start every
+  16/``MUL_DIGITS`` cycles.
+- Any other packet waiting in S3 leaves S3 only in the cycle after the
+  multiply's last iteration. It reaches S6 one cycle after the product.
+
+Scoreboard
+----------
+
+An FPR is pending while a packet that writes it is between the S3 register
+and the end of S7. A packet waits in S2 while either source it reads is
+pending. Copy A's stage registers give the pending set. A packet never
+overtakes another, so two writers of one FPR write in order.
+
+Commit, retry and traps
+-----------------------
+
+S8 compares the two copies' valid bits and, where both are valid, their
+71-bit checked words. A match commits the packet: the checkpoint FPR takes
+copy A's result if the packet writes an FPR, the completion write stage takes
+the completion word, and the commit pointer advances. A mismatch registers
+the retry flag. In the next cycle, the flush cycle, every stage of both
+copies and of the issue side is emptied, the working FPRs take the checkpoint,
+the dispatch pointer returns to the commit pointer and the packet in S8 does
+not commit. Dispatch resumes in the cycle after.
+
+A packet whose raised flags meet an enabled trap commits with status trapped
+but writes no checkpoint FPR, and it starts a flush exactly as a retry does,
+without counting a retry. The unit then discards: every packet that leaves S2
+becomes a no-operation marked ``discard``, until a CONFIG with ``resume``
+commits. Discarding at S2 keeps discarded packets out of the working FPRs.
+
+The retry counter counts consecutive retries of the oldest packet and clears
+at a commit. A mismatch with the counter at the retry limit is a hard error:
+the packet commits with status hard error, dispatch stops for good, and the
+packets behind it are flushed and never complete. A packet whose queue entry
+held a double-bit error becomes a no-operation marked ``poison`` at S2, and
+its commit is a hard error.
+
+Serialization
+-------------
+
+A CONFIG waits in S2 until every older packet has committed, and no packet
+leaves S2 while a CONFIG is between S3 and its commit. The configuration
+registers load at the CONFIG's commit from copy A's result.
+
+Configuration and injection
+---------------------------
+
+The configuration registers live in the checker. The effective rounding mode
+of a packet is chosen in S2, from the packet's override or the default. The
+compare injection counter decrements at each check of an ADD, SUB, MUL or CMP
+while it is between 1 and 14. Memory injection is armed by the CONFIG's
+commit and disarmed by the write that it corrupts.
+
+Clocks, reset and gating
+------------------------
+
+One clock, ``clk``. ``rst_n`` passes ``dfu_reset_sync``, three flip-flops.
+The third stage gives the internal reset, which is synchronous and clears only
+control state: valid bits, pointers, counters, configuration, discard and
+hard-error state, RAS outputs and the load-data valid. ``iss_ready`` and
+``cpl_valid`` are cleared from the second stage. The minimum reset length of
+4 cycles allows two cycles for the first stage to capture an asynchronous
+fall (the fall can miss the setup window of one edge, and a metastable first
+stage can resolve to the old level at the next), and leaves at least two
+edges of internal reset, the first to clear every control register and the
+second as margin for the reset's buffer tree.
+
+Every register group sits behind a ``dfu_clock_gate``. Registers that are
+reloaded every cycle and qualified by a valid bit (S4 to S7 data, result
+registers, P1, P2, load-data data) are gated by their valid bit, and the
+gating override of their unit forces their gates open. Registers whose gate is
+their hold (FPRs, checkpoint, configuration, pointers, multiplier state, a
+packet waiting in S2 or S3) keep their functional enables whatever the
+override says. Valid bits are never gated. A gate whose registers take a
+synchronous reset has reset in its enable. ``scan_en`` drives every gate's
+test enable.
+
+Scan is full: flip-flops are swapped to scan flip-flops after the floorplan
+and stitched into 16 chains by location after global placement. The RTL
+carries the scan ports, with ``scan_out`` tied low until stitching.
+
+Memories
+--------
+
+The issue queue is two ``fakeregfile_128x64`` macros side by side: the
+120-bit codeword's bits 63:0 in the first and bits 119:64 in the second, whose
+upper 8 bits are not written. The completion buffer is two macros: the result
+in the first, and tag, condition code, flags, status and check bits (codeword
+bits 95:64) in the low 32 bits of the second. Each macro is reached only
+through ``dfu_sram_128x64``. The macro reads on the rising edge with ``ren``
+high and holds its output while ``ren`` is low. A read of the entry being
+written in the same cycle returns X and never happens by design.
