@@ -1,0 +1,69 @@
+import pathlib
+import re
+import shutil
+import subprocess
+import tempfile
+import unittest
+
+import gen_cases
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+LINE = re.compile(r"# .*|#|P [0-9a-f]{28}|C [0-9a-f]{22}|G [1-9][0-9]*|W|T [0-9]+ [0-9]+ [01]|R|H")
+
+
+def format_errors(text):
+    """Lines of a case file that break the format, with their numbers."""
+    lines = text.splitlines()
+    errors = [f"{number}: {line}" for number, line in enumerate(lines, 1) if not LINE.fullmatch(line)]
+    if not lines or lines[0] != gen_cases.HEADER:
+        errors.append("first line does not name the generator")
+    if not lines or not lines[-1].startswith("T "):
+        errors.append("last line is not a T line")
+    return errors
+
+
+class Regeneration(unittest.TestCase):
+    def test_make_cases_reproduces_the_committed_files(self):
+        with tempfile.TemporaryDirectory() as scratch:
+            subprocess.run(["make", "-s", "cases", f"CASES_DIR={scratch}"], cwd=ROOT, check=True,
+                           stdout=subprocess.DEVNULL)
+            generated = {path.name: path.read_text() for path in pathlib.Path(scratch).glob("*.txt")}
+        self.assertEqual(len(generated), len(gen_cases.GENERATORS))
+        self.assertEqual(gen_cases.differences(CASES, generated), [])
+
+    def test_a_changed_file_is_found(self):
+        files = gen_cases.generate()
+        with tempfile.TemporaryDirectory() as scratch:
+            for name, text in files.items():
+                (pathlib.Path(scratch) / name).write_text(text)
+            self.assertEqual(gen_cases.differences(scratch, files), [])
+            changed = pathlib.Path(scratch) / "directed.txt"
+            changed.write_text(files["directed.txt"].replace("C 0", "C 1", 1))
+            (pathlib.Path(scratch) / "stray.txt").write_text("T 0 0 0\n")
+            (pathlib.Path(scratch) / "idle.txt").unlink()
+            self.assertEqual(gen_cases.differences(scratch, files),
+                             ["idle.txt", "stray.txt", "directed.txt"])
+
+    def test_generation_is_deterministic(self):
+        self.assertEqual(gen_cases.generate(), gen_cases.generate())
+
+
+class Format(unittest.TestCase):
+    def test_committed_files_follow_the_format(self):
+        for path in sorted(CASES.glob("*.txt")):
+            self.assertEqual(format_errors(path.read_text()), [], path.name)
+
+    def test_bad_lines_are_found(self):
+        text = gen_cases.HEADER + "\nP 12\nC 00000000000000000000000\nG 0\nT 1 2\nX\n"
+        self.assertEqual(len(format_errors(text)), 6)
+
+    def test_sizes(self):
+        for name, text in gen_cases.generate().items():
+            packets = sum(1 for line in text.splitlines() if line.startswith("P "))
+            self.assertLess(packets, 3000, name)
+            self.assertEqual(text.count("\nR\n") + 1, text.count("\nT "), name)
+
+
+if __name__ == "__main__":
+    unittest.main()
