@@ -144,7 +144,7 @@ class CaseFile:
     def op(self, op, dst, srca, srcb=0, b=None, rmode=None, tag=None):
         """Arithmetic packet. b, when given, is a memory operand that replaces FPR srcb."""
         bmem = b is not None
-        if bmem and self.model.fprs:
+        if bmem:
             srcb = self.rng.randrange(16)
         packet = Packet(op=op, dst=dst, srca=srca, srcb=srcb, bmem=int(bmem),
                         rov=int(rmode is not None), rmode=rmode if rmode is not None else 0,
