@@ -6,6 +6,7 @@ import tempfile
 import unittest
 
 import gen_cases
+from dfu_model import Packet, UnitModel
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -21,6 +22,37 @@ def format_errors(text):
     if not lines or not lines[-1].startswith("T "):
         errors.append("last line is not a T line")
     return errors
+
+
+def replay(text):
+    """Run a case file's packets through a fresh model and list where its C and T lines disagree."""
+    unit = UnitModel()
+    expected = []
+    problems = []
+    stopped = False
+    for number, line in enumerate(text.splitlines(), 1):
+        kind, _, argument = line.partition(" ")
+        if kind == "P" and not stopped:
+            completion = unit.issue(Packet.from_word(int(argument, 16)))
+            if completion is not None:
+                expected.append(completion.word())
+        elif kind == "C":
+            if not expected or int(argument, 16) != expected.pop(0):
+                problems.append(f"{number}: unexpected completion")
+        elif kind == "H":
+            stopped = True
+        elif kind == "T":
+            totals = unit.totals
+            if argument != f"{totals.retries} {totals.corrected} {int(totals.hard_error)}":
+                problems.append(f"{number}: totals differ")
+            if expected:
+                problems.append(f"{number}: {len(expected)} completions missing")
+            if totals.hard_error != stopped:
+                problems.append(f"{number}: hard error and H line disagree")
+        elif kind == "R":
+            unit.reset()
+            stopped = False
+    return problems
 
 
 class Regeneration(unittest.TestCase):
@@ -53,6 +85,19 @@ class Format(unittest.TestCase):
     def test_committed_files_follow_the_format(self):
         for path in sorted(CASES.glob("*.txt")):
             self.assertEqual(format_errors(path.read_text()), [], path.name)
+
+    def test_committed_files_replay_through_the_model(self):
+        for path in sorted(CASES.glob("*.txt")):
+            self.assertEqual(replay(path.read_text()), [], path.name)
+
+    def test_replay_finds_a_wrong_completion(self):
+        text = gen_cases.generate()["inject.txt"]
+        self.assertEqual(replay(text), [])
+        lines = text.splitlines()
+        index = next(number for number, line in enumerate(lines) if line.startswith("C "))
+        lines[index] = "C " + format(int(lines[index][2:], 16) ^ 1 << 70, "022x")
+        lines.remove("H")
+        self.assertEqual(len(replay("\n".join(lines))), 2)
 
     def test_bad_lines_are_found(self):
         text = gen_cases.HEADER + "\nP 12\nC 00000000000000000000000\nG 0\nT 1 2\nX\n"
