@@ -1,0 +1,274 @@
+// S8 check of the two datapath copies, commit and retry control, configuration and RAS outputs.
+module dfu_checker (
+  input  logic           clk,
+  input  logic           rst,
+  input  logic           scan_en,
+  // copy A result register
+  input  logic           a_valid,
+  input  logic [63:0]    a_result,
+  input  logic [1:0]     a_cc,
+  input  logic [3:0]     a_flags,
+  input  logic           a_wen,
+  input  logic [3:0]     a_op,
+  input  dfu_pkg::side_t a_side,
+  // copy B result register
+  input  logic           b_valid,
+  input  logic [63:0]    b_result,
+  input  logic [1:0]     b_cc,
+  input  logic [3:0]     b_flags,
+  input  logic           b_wen,
+  input  logic [3:0]     b_op,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  dfu_pkg::side_t b_side,          // the poison mark is taken from copy A
+  /* verilator lint_on UNUSEDSIGNAL */
+  // commit
+  output logic           commit,
+  output logic [87:0]    commit_word,
+  output logic           checkpoint_en,
+  output logic           flush,
+  output logic           stop,
+  output logic           discard,
+  output logic           config_commit,
+  // configuration
+  output logic [2:0]     default_rmode,
+  output logic           gate_a,
+  output logic           gate_b,
+  output logic           gate_ldb,
+  // memory injection
+  output logic           queue_inject_armed,
+  input  logic           queue_write,
+  output logic           buffer_inject_armed,
+  input  logic           buffer_write,
+  output logic [6:0]     inject_bit0,
+  output logic [6:0]     inject_bit1,
+  output logic           inject_double,
+  // RAS
+  input  logic           queue_corrected,
+  input  logic           buffer_corrected,
+  output logic           ras_hard_error,
+  output logic           ras_retry,
+  output logic           ras_ecc_corrected
+);
+
+  import dfu_pkg::*;
+
+  // CONFIGURATION REGISTERS
+  logic [3:0] trap_enable;
+  logic [3:0] retry_limit;
+  logic [6:0] inject_compare_bit;
+  logic       buffer_target;
+  logic       config_clk;
+
+  dfu_clock_gate u_gate_config (
+    .clk     (clk),
+    .en      (config_commit | rst),
+    .test_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (rst) begin
+      default_rmode <= RM_TIES_EVEN;
+      trap_enable <= 4'd0;
+      retry_limit <= 4'd3;
+      gate_a <= 1'b0;
+      gate_b <= 1'b0;
+      gate_ldb <= 1'b0;
+      inject_compare_bit <= 7'd0;
+      buffer_target <= 1'b0;
+      inject_bit0 <= 7'd0;
+      inject_bit1 <= 7'd0;
+      inject_double <= 1'b0;
+    end else begin
+      default_rmode <= a_result[CFG_RM +: 3];
+      trap_enable <= a_result[CFG_TRAP +: 4];
+      retry_limit <= a_result[CFG_LIMIT +: 4];
+      gate_a <= a_result[CFG_GATE_A];
+      gate_b <= a_result[CFG_GATE_B];
+      gate_ldb <= a_result[CFG_GATE_LDB];
+      inject_compare_bit <= a_result[CFG_CBIT +: 7];
+      buffer_target <= a_result[CFG_MTARGET +: 2] == 2'd2;
+      inject_bit0 <= a_result[CFG_MBIT0 +: 7];
+      inject_bit1 <= a_result[CFG_MBIT1 +: 7];
+      inject_double <= a_result[CFG_MDOUBLE];
+    end
+  end
+
+  // COMPARE INJECTION
+  logic [3:0]          inject_count;
+  logic                inject_live;
+  logic                inject_step;
+  logic [CHK_BITS-1:0] inject_mask;
+  logic                inject_count_clk;
+  logic                check;
+
+  assign inject_live = (inject_count != 4'd0) & b_valid & (b_op <= OP_CMP);
+  assign inject_step = check & inject_live & (inject_count != 4'd15);
+
+  for (genvar i = 0; i < CHK_BITS; i++) begin : g_inject
+    assign inject_mask[i] = inject_live & (inject_compare_bit == i);
+  end
+
+  dfu_clock_gate u_gate_inject_count (
+    .clk     (clk),
+    .en      (config_commit | inject_step | rst),
+    .test_en (scan_en),
+    .gclk    (inject_count_clk)
+  );
+
+  always_ff @(posedge inject_count_clk) begin
+    if (rst) begin
+      inject_count <= 4'd0;
+    end else if (config_commit) begin
+      inject_count <= a_result[CFG_CCOUNT +: 4];
+    end else begin
+      inject_count <= inject_count - 4'd1;
+    end
+  end
+
+  // COMPARE
+  // This is the critical path of the block: a flat XOR of the two checked
+  // words reduced by an OR tree, driving the commit and gate enables directly.
+  logic [CHK_BITS-1:0] checked_a;
+  logic [CHK_BITS-1:0] checked_b;
+  logic                differ;
+  logic                mismatch;
+  logic                hard_error;
+
+  assign checked_a = {a_wen, a_flags, a_cc, a_result};
+  assign checked_b = {b_wen, b_flags, b_cc, b_result} ^ inject_mask;
+  assign differ = |(checked_a ^ checked_b);
+  assign mismatch = (a_valid ^ b_valid) | (a_valid & differ);
+  assign check = (a_valid | b_valid) & ~flush & ~hard_error;
+
+  // DECISION
+  logic [3:0] retry_count;
+  logic       at_limit;
+  logic       pass;
+  logic       retry;
+  logic       fail;
+  logic       trap;
+  logic       hard;
+
+  assign at_limit = retry_count == retry_limit;
+  assign pass = check & ~mismatch;
+  assign retry = check & mismatch & ~at_limit;
+  assign fail = check & mismatch & at_limit;
+  assign trap = pass & ~a_side.poison & ~a_side.discard & |(a_flags & trap_enable);
+  assign hard = fail | (pass & a_side.poison);
+
+  assign commit = pass | fail;
+  assign checkpoint_en = pass & a_wen & ~trap & ~a_side.poison;
+  assign config_commit = pass & (a_op == OP_CONFIG);
+
+  // COMPLETION WORD
+  // After a mismatch at the limit with copy A empty, copy B's word is the only one.
+  logic [1:0]  status;
+  logic        use_b;
+  logic [15:0] tag;
+  logic        discarded;
+
+  assign use_b = ~a_valid;
+  assign tag = use_b ? b_side.tag : a_side.tag;
+  assign discarded = use_b ? b_side.discard : a_side.discard;
+
+  always_comb begin
+    if (hard) begin
+      status = ST_HARD_ERROR;
+    end else if (trap | discarded) begin
+      status = ST_TRAPPED;
+    end else begin
+      status = ST_DONE;
+    end
+  end
+
+  assign commit_word[63:0] = use_b ? b_result : a_result;
+  assign commit_word[CPL_TAG +: 16] = tag;
+  assign commit_word[CPL_CC +: 2] = use_b ? b_cc : a_cc;
+  assign commit_word[CPL_FLAGS +: 4] = use_b ? b_flags : a_flags;
+  assign commit_word[CPL_STATUS +: 2] = status;
+
+  // RETRY COUNTER
+  logic retry_count_clk;
+
+  dfu_clock_gate u_gate_retry_count (
+    .clk     (clk),
+    .en      (retry | commit | rst),
+    .test_en (scan_en),
+    .gclk    (retry_count_clk)
+  );
+
+  always_ff @(posedge retry_count_clk) begin
+    if (rst | commit) begin
+      retry_count <= 4'd0;
+    end else begin
+      retry_count <= retry_count + 4'd1;
+    end
+  end
+
+  // CONTROL STATE
+  logic config_pulse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush <= 1'b0;
+      hard_error <= 1'b0;
+      discard <= 1'b0;
+      config_pulse <= 1'b0;
+    end else begin
+      flush <= retry | trap | hard;
+      hard_error <= hard_error | hard;
+      config_pulse <= config_commit;
+      if (trap) begin
+        discard <= 1'b1;
+      end else if (config_commit & a_result[CFG_RESUME]) begin
+        discard <= 1'b0;
+      end
+    end
+  end
+
+  assign stop = hard_error;
+
+  // MEMORY INJECTION
+  // The buffer target arms one cycle after the commit, so that the CONFIG's
+  // own completion word is written clean.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_inject_armed <= 1'b0;
+      buffer_inject_armed <= 1'b0;
+    end else begin
+      if (config_commit) begin
+        queue_inject_armed <= a_result[CFG_MTARGET +: 2] == 2'd1;
+      end else if (queue_write) begin
+        queue_inject_armed <= 1'b0;
+      end
+      if (config_pulse) begin
+        buffer_inject_armed <= buffer_target;
+      end else if (buffer_write) begin
+        buffer_inject_armed <= 1'b0;
+      end
+    end
+  end
+
+  // RAS OUTPUTS
+  // Two words corrected in one cycle give two pulses, so a small backlog is kept.
+  logic [1:0] ecc_backlog;
+  logic [2:0] ecc_total;
+
+  assign ecc_total = {1'b0, ecc_backlog} + {2'd0, queue_corrected} + {2'd0, buffer_corrected};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ras_hard_error <= 1'b0;
+      ras_retry <= 1'b0;
+      ras_ecc_corrected <= 1'b0;
+      ecc_backlog <= 2'd0;
+    end else begin
+      ras_hard_error <= hard_error | hard;
+      ras_retry <= retry;
+      ras_ecc_corrected <= ecc_total != 3'd0;
+      ecc_backlog <= (ecc_total == 3'd0) ? 2'd0 : (ecc_total > 3'd3) ? 2'd3 : 2'(ecc_total - 3'd1);
+    end
+  end
+
+endmodule
