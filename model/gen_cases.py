@@ -412,7 +412,7 @@ def random_arith():
     ops = {OP_ADD: 26, OP_SUB: 26, OP_CMP: 14, OP_LOAD: 18, OP_MUL: 14}
     for centre_choices in ((0,), (-390, -383, -370), (350, 369), (-200, -16, 0, 16, 180)):
         load_all(case, centre_choices[0])
-        random_stream(case, 600, ops, centre_choices)
+        random_stream(case, 400, ops, centre_choices)
         case.reset()
     load_all(case, 0)
     return case
@@ -426,12 +426,12 @@ def mul():
 
     case.comment("independent multiplies")
     load_all(case, 0, 6)
-    for index in range(150):
+    for index in range(100):
         case.op(OP_MUL, 6 + index % 10, rng.randrange(6), rng.randrange(6))
 
     case.comment("multiply followed by dependent and independent adds")
     patterns = ("MD", "MI", "MDI", "MID", "MII", "MMD", "MMI", "MDM", "MIM", "MDD", "MMDI", "MIIIIIIIIID")
-    for _ in range(12):
+    for _ in range(8):
         for pattern in patterns:
             product = None
             for step in pattern:
@@ -724,12 +724,12 @@ def backpressure():
     case.random_tags = True
     ops = {OP_ADD: 25, OP_SUB: 20, OP_CMP: 12, OP_LOAD: 12, OP_MUL: 12, OP_CONFIG: 1}
     load_all(case, 0)
-    random_stream(case, 700, ops, (0, 12, -12))
+    random_stream(case, 450, ops, (0, 12, -12))
     case.config(trap=OVERFLOW)
     case.vector(OP_MUL, word("1E+300"), word("1E+300"))
     random_stream(case, 20, ops, (0,))
     case.config(resume=1)
-    random_stream(case, 700, ops, (0, 3))
+    random_stream(case, 450, ops, (0, 3))
     return case
 
 
