@@ -1,5 +1,3 @@
-"""Decimal64 results of one packet, bit for bit as the unit returns them."""
-
 import decimal
 from decimal import Decimal
 

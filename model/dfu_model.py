@@ -1,5 +1,3 @@
-"""Packet-level model of the whole unit: FPRs, configuration, traps, retry and injection."""
-
 from dataclasses import dataclass, field
 
 import dfu_arith

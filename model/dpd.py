@@ -1,5 +1,3 @@
-"""Densely packed decimal coding of decimal64 (IEEE 754-2008, 3.5)."""
-
 from decimal import Decimal
 
 PRECISION = 16
@@ -17,7 +15,7 @@ def _bit(value, position):
     return (value >> position) & 1
 
 
-# DECLETS
+# DECLETS (IEEE 754-2008, 3.5.2)
 
 def declet_decode(declet):
     """Return the value 0..999 of a 10-bit declet, canonical or not."""

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the testbench case files tests/cases/*.txt from the unit model."""
-
 import argparse
 import decimal
 import pathlib
@@ -809,7 +807,7 @@ def differences(directory, files):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the testbench case files from the unit model.")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
