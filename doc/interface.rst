@@ -145,7 +145,7 @@ hard error   the retry limit was exceeded, or the issue queue entry held a
 Traps
 -----
 
-A packet traps when any flag that it raises has its trap enabled in the
+A packet traps when it matches at its check and any flag that it raises has its trap enabled in the
 configuration. A trapped packet returns the standard's default result and its
 flags with status trapped, and it does not write its FPR, so the destination
 keeps its old value. Every packet accepted after the trapped one is then
@@ -194,14 +194,20 @@ Memory injection inverts ``mbit0``, and ``mbit1`` when ``mdouble`` is set, in
 one codeword: for the issue queue, the first packet written into the queue
 after the CONFIG commits; for the completion buffer, the first completion word
 written after the CONFIG's own. A bit number past the end of the codeword
-inverts nothing. The issue queue codeword is 120 bits, the packet in bits
+inverts nothing, and naming one bit twice inverts it twice, which leaves it
+unchanged. The completion buffer's injection takes the next word written
+whatever packet it belongs to, so a CONFIG that commits right after the
+arming one has its own word corrupted before its settings take effect. The
+issue queue codeword is 120 bits, the packet in bits
 111:0 and the check bits in 119:112. The completion codeword is 96 bits, the
 word in bits 87:0 and the check bits in 95:88. Both codes are extended Hamming
 codes that correct one bit and detect two. A corrected word pulses
 ``ras_ecc_corrected``, each time it is read. A double error in the issue queue
 gives a completion with status hard error, result, condition code and flags
-zero, and the tag as read. A double error in the completion buffer gives
-status uncorrectable.
+zero, and the tag as read, also while the unit discards after a trap. A
+double error in the completion buffer gives status uncorrectable, with every
+other field as read, flipped bits included. When a retry makes the unit read a
+corrected queue entry again, ``ras_ecc_corrected`` pulses again.
 
 Checking and retry
 ------------------
