@@ -1,0 +1,35 @@
+// Canonical densely packed declet of three BCD digits.
+module dfu_dpd_declet_encode (
+  input  logic [11:0] digits,  // hundreds in 11:8
+  output logic [9:0]  declet
+);
+
+  logic a, b, c, d, e, f, g, h, i, j, k, m;
+
+  assign a = digits[11];
+  assign b = digits[10];
+  assign c = digits[9];
+  assign d = digits[8];
+  assign e = digits[7];
+  assign f = digits[6];
+  assign g = digits[5];
+  assign h = digits[4];
+  assign i = digits[3];
+  assign j = digits[2];
+  assign k = digits[1];
+  assign m = digits[0];
+
+  always_comb begin
+    case ({a, e, i})
+      3'b000: declet = {b, c, d, f, g, h, 1'b0, j, k, m};
+      3'b001: declet = {b, c, d, f, g, h, 3'b100, m};
+      3'b010: declet = {b, c, d, j, k, h, 3'b101, m};
+      3'b011: declet = {b, c, d, 2'b10, h, 3'b111, m};
+      3'b100: declet = {j, k, d, f, g, h, 3'b110, m};
+      3'b101: declet = {f, g, d, 2'b01, h, 3'b111, m};
+      3'b110: declet = {j, k, d, 2'b00, h, 3'b111, m};
+      default: declet = {2'b00, d, 2'b11, h, 3'b111, m};
+    endcase
+  end
+
+endmodule
