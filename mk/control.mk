@@ -1,4 +1,3 @@
-# Control RTL: lint of the whole top level and a quick synthesis of the control modules for cell counts.
 CONTROL_BUILD := $(abspath $(BUILD))/ctl
 CONTROL_RTL := rtl/dfu_pkg.sv rtl/dfu_secded_pkg.sv $(filter-out rtl/dfu.sv rtl/dfu_pkg.sv rtl/dfu_secded_pkg.sv,$(sort $(wildcard rtl/dfu*.sv))) rtl/dfu.sv
 CONTROL_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_128x64.sv
@@ -22,5 +21,6 @@ $(CONTROL_BUILD)/cells.txt: $(CONTROL_RTL) scripts/control_synth.tcl mk/control.
 	mkdir -p $(CONTROL_BUILD)
 	CONTROL_BUILD=$(CONTROL_BUILD) CONTROL_RTL="$(CONTROL_RTL)" CONTROL_LIBS="$(CONTROL_LIBS) $(CONTROL_LIB_DIR)/fakeregfile_128x64.lib" \
 		yosys -q -l $(CONTROL_BUILD)/synth.log -c scripts/control_synth.tcl
-	scripts/control_cells.py $(CONTROL_BUILD) > $@
+	scripts/control_cells.py $(CONTROL_BUILD) > $@.tmp
+	mv $@.tmp $@
 	cat $@

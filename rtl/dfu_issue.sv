@@ -366,6 +366,8 @@ module dfu_issue (
   assign s2_dst = dst;
   assign s2_a = read_a_data;
   assign s2_b = b_from_memory ? memory_operand : read_b_data;
-  assign s2_side = '{poison: poison, discard: discard_this, tag: tag};
+  assign s2_side.poison = poison;
+  assign s2_side.discard = discard_this;
+  assign s2_side.tag = tag;
 
 endmodule

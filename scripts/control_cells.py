@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cell and gated-flop counts of the control modules from the quick synthesis in mk/control.mk."""
 import json
 import sys
 from pathlib import Path
