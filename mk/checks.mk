@@ -1,0 +1,120 @@
+CHECKS_BUILD := $(abspath $(BUILD))/checks
+CHECKS_FLOW_RESULTS := $(abspath $(BUILD))/flow/results/asap7/dfu/base
+CHECKS_QUERY = $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+FLOW_HOME ?= /opt/orfs/flow
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: fourstate fourstate-netlist fourstate-selftest
+
+# FOUR-STATE RESET SIMULATION
+FOURSTATE_BUILD := $(CHECKS_BUILD)/fourstate
+FOURSTATE_RTL ?= $(shell $(CHECKS_QUERY) '" ".join(d["files"])')
+FOURSTATE_MODELS ?= $(sort $(wildcard tb/models/*.sv))
+FOURSTATE_BENCH := tests/fourstate/fourstate_tb.sv
+FOURSTATE_RUNS := "+inputs=x +scan=x" "+inputs=random +scan=random +seed=1" "+inputs=random +scan=random +seed=2"
+
+# Arguments: name, source files, runs.
+define fourstate_runs
+	mkdir -p $(FOURSTATE_BUILD)
+	iverilog -g2012 -o $(FOURSTATE_BUILD)/$(1).vvp -s fourstate_tb $(2) $(FOURSTATE_BENCH) \
+		> $(FOURSTATE_BUILD)/$(1).compile.log 2>&1 \
+		|| { grep -v 'sorry: constant selects' $(FOURSTATE_BUILD)/$(1).compile.log | head -20; exit 1; }
+	@number=0; failed=0; for args in $(3); do \
+		number=$$((number + 1)); \
+		log=$(FOURSTATE_BUILD)/$(1).run$$number.log; \
+		timeout 600 vvp -n $(FOURSTATE_BUILD)/$(1).vvp $$args > $$log 2>&1; \
+		code=$$?; \
+		last=$$(grep -v '^ *$$\|\$$finish called' $$log | tail -1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "FOURSTATE PASS" ] && ! grep -q 'FOURSTATE FAIL' $$log; then \
+			echo "PASS $(1) $$args: $$(grep '^checked' $$log)"; \
+		else \
+			echo "FAIL $(1) $$args (exit $$code)"; grep -m10 'FOURSTATE FAIL' $$log || tail -5 $$log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+fourstate:
+	$(call fourstate_runs,rtl,$(FOURSTATE_RTL) $(FOURSTATE_MODELS),$(FOURSTATE_RUNS))
+
+# A scan flop takes scan_in while scan_en is unknown, which no reset can clear,
+# so the netlist is reset in functional mode with scan_en low.
+NETLIST ?= $(CHECKS_FLOW_RESULTS)/6_final.v
+NETLIST_MODELS ?= $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	$(KIT_VERILOG)/asap7sc7p5t_OA_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v tb/models/fakeregfile_128x64.sv
+NETLIST_DERIVE ?=
+
+fourstate-netlist:
+	@test -f $(NETLIST) || { echo "fourstate-netlist: no netlist at $(NETLIST)"; exit 1; }
+	mkdir -p $(FOURSTATE_BUILD)
+	$(PYTHON) scripts/netlist_models.py --netlist $(NETLIST) --models $(NETLIST_MODELS) \
+		$(if $(NETLIST_DERIVE),--derive $(FOURSTATE_BUILD)/derived_cells.v)
+	$(call fourstate_runs,netlist,$(NETLIST) $(NETLIST_MODELS) $(if $(NETLIST_DERIVE),$(FOURSTATE_BUILD)/derived_cells.v),"+inputs=x +scan=low" "+inputs=random +scan=low +seed=1")
+
+# The same bench on a copy of the RTL whose ras_retry flop has lost its reset must fail on ras_retry.
+fourstate-selftest:
+	rm -rf $(FOURSTATE_BUILD)/broken && mkdir -p $(FOURSTATE_BUILD)/broken
+	cp $(FOURSTATE_RTL) $(FOURSTATE_BUILD)/broken/
+	grep -q '^ *ras_retry <= 1.b0;' $(FOURSTATE_BUILD)/broken/dfu_checker.sv
+	sed -i '/^ *ras_retry <= 1.b0;/d' $(FOURSTATE_BUILD)/broken/dfu_checker.sv
+	! $(MAKE) --no-print-directory fourstate-broken-run > $(FOURSTATE_BUILD)/selftest.log 2>&1
+	grep -q 'FOURSTATE FAIL edge 4: ras_retry is x' $(FOURSTATE_BUILD)/selftest.log
+	@grep -m3 'FOURSTATE FAIL' $(FOURSTATE_BUILD)/selftest.log
+	@echo "fourstate-selftest: the bench fails on the broken copy, as it must"
+
+.PHONY: fourstate-broken-run
+fourstate-broken-run:
+	$(call fourstate_runs,broken,$(addprefix $(FOURSTATE_BUILD)/broken/,$(notdir $(FOURSTATE_RTL))) $(FOURSTATE_MODELS),"+inputs=x +scan=x")
+
+# UPSET TEST
+UPSET_BUILD := $(CHECKS_BUILD)/upset
+UPSET_RTL ?= $(shell $(CHECKS_QUERY) '" ".join(d["files"])')
+UPSET_BENCH := tests/upset/upset_tb.sv
+UPSET_CASES ?= tests/cases/random_arith.txt
+UPSET_RUNS := "+faults=datapath +seed=1" "+faults=datapath +seed=2" "+faults=tag +seed=1" "+faults=destination +seed=1" "+faults=opcode +seed=1"
+
+.PHONY: upset upset-selftest upset-blind-run
+
+# Arguments: name, source files, runs.
+define upset_runs
+	mkdir -p $(UPSET_BUILD)/$(1)
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+		--top-module upset_tb -Mdir $(UPSET_BUILD)/$(1) -o upset_tb $(2) $(UPSET_BENCH) \
+		> $(UPSET_BUILD)/$(1).build.log 2>&1 || { tail -20 $(UPSET_BUILD)/$(1).build.log; exit 1; }
+	@number=0; failed=0; for args in $(3); do \
+		number=$$((number + 1)); \
+		log=$(UPSET_BUILD)/$(1).run$$number.log; \
+		timeout 600 $(UPSET_BUILD)/$(1)/upset_tb +cases=$(UPSET_CASES) $$args > $$log 2>&1 < /dev/null; \
+		code=$$?; \
+		last=$$(grep -v '^- \|^ *$$' $$log | tail -1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "UPSET PASS" ] && ! grep -q 'UPSET FAIL\|%Error' $$log; then \
+			echo "PASS $(1) $$args: $$(grep '^upset run:.*placed' $$log | sed 's/^upset run: //')"; \
+		else \
+			echo "FAIL $(1) $$args (exit $$code)"; grep -m6 'UPSET FAIL\|%Error' $$log || tail -5 $$log; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+upset:
+	$(call upset_runs,rtl,$(UPSET_RTL) $(FOURSTATE_MODELS),$(UPSET_RUNS))
+
+# A checker that compares only the flags, condition code and write enable must let data upsets through.
+upset-selftest:
+	rm -rf $(UPSET_BUILD)/blind_rtl && mkdir -p $(UPSET_BUILD)/blind_rtl
+	cp $(UPSET_RTL) $(UPSET_BUILD)/blind_rtl/
+	grep -q 'assign differ = |(checked_a ^ checked_b);' $(UPSET_BUILD)/blind_rtl/dfu_checker.sv
+	sed -i 's/assign differ = |(checked_a ^ checked_b);/assign differ = |(checked_a[70:64] ^ checked_b[70:64]);/' \
+		$(UPSET_BUILD)/blind_rtl/dfu_checker.sv
+	! $(MAKE) --no-print-directory upset-blind-run > $(UPSET_BUILD)/selftest.log 2>&1
+	grep -q 'UPSET FAIL.*completion .* is ' $(UPSET_BUILD)/selftest.log
+	@grep -m3 'UPSET FAIL' $(UPSET_BUILD)/selftest.log
+	@echo "upset-selftest: the bench fails on the blind checker, as it must"
+
+upset-blind-run:
+	$(call upset_runs,blind,$(addprefix $(UPSET_BUILD)/blind_rtl/,$(notdir $(UPSET_RTL))) $(FOURSTATE_MODELS),"+faults=datapath +seed=1")
