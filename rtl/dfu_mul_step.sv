@@ -1,5 +1,4 @@
-// One multiplier iteration: DIGITS multiplier digits times the multiplicand into the
-// decimal carry-save accumulator, whose lowest DIGITS columns then leave.
+// One multiplier iteration into the decimal carry-save accumulator.
 module dfu_mul_step #(
   parameter int DIGITS = 2,
   parameter int CARRY_BITS = 3,
@@ -91,6 +90,7 @@ module dfu_mul_step #(
   end
 
   // SHIFT BY DIGITS COLUMNS
+  // The lowest columns leave for the low half of the product.
   for (genvar column = 0; column < DIGITS; column++) begin : g_leave
     assign low_sum[4*column+3:4*column] = column_sum[column];
     assign low_carry[CARRY_BITS*column+CARRY_BITS-1:CARRY_BITS*column] = column_carry[column];
