@@ -42,18 +42,18 @@ fourstate:
 
 # A scan flop takes scan_in while scan_en is unknown, which no reset can clear,
 # so the netlist is reset in functional mode with scan_en low.
-NETLIST ?= $(CHECKS_FLOW_RESULTS)/6_final.v
+FOURSTATE_NETLIST = $(or $(NETLIST),$(CHECKS_FLOW_RESULTS)/6_final.v)
 NETLIST_MODELS ?= $(KIT_VERILOG)/asap7sc7p5t_AO_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	$(KIT_VERILOG)/asap7sc7p5t_OA_RVT_TT_201020.v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	$(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v tb/models/fakeregfile_128x64.sv
 NETLIST_DERIVE ?=
 
 fourstate-netlist:
-	@test -f $(NETLIST) || { echo "fourstate-netlist: no netlist at $(NETLIST)"; exit 1; }
+	@test -f $(FOURSTATE_NETLIST) || { echo "fourstate-netlist: no netlist at $(FOURSTATE_NETLIST)"; exit 1; }
 	mkdir -p $(FOURSTATE_BUILD)
-	$(PYTHON) scripts/netlist_models.py --netlist $(NETLIST) --models $(NETLIST_MODELS) \
+	$(PYTHON) scripts/netlist_models.py --netlist $(FOURSTATE_NETLIST) --models $(NETLIST_MODELS) \
 		$(if $(NETLIST_DERIVE),--derive $(FOURSTATE_BUILD)/derived_cells.v)
-	$(call fourstate_runs,netlist,$(NETLIST) $(NETLIST_MODELS) $(if $(NETLIST_DERIVE),$(FOURSTATE_BUILD)/derived_cells.v),"+inputs=x +scan=low" "+inputs=random +scan=low +seed=1")
+	$(call fourstate_runs,netlist,$(FOURSTATE_NETLIST) $(NETLIST_MODELS) $(if $(NETLIST_DERIVE),$(FOURSTATE_BUILD)/derived_cells.v),"+inputs=x +scan=low" "+inputs=random +scan=low +seed=1")
 
 # The same bench on a copy of the RTL whose ras_retry flop has lost its reset must fail on ras_retry.
 fourstate-selftest:
@@ -118,3 +118,77 @@ upset-selftest:
 
 upset-blind-run:
 	$(call upset_runs,blind,$(addprefix $(UPSET_BUILD)/blind_rtl/,$(notdir $(UPSET_RTL))) $(FOURSTATE_MODELS),"+faults=datapath +seed=1")
+
+# NETLIST CHECKS
+# A Verilog netlist is linked against the kit's LEF; an odb is read as it is.
+CHECKS_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_LEF)/fakeregfile_128x64.lef
+CHECKS_LIBERTY := $(wildcard $(KIT_LIB)/asap7sc7p5t_SEQ_*VT_SS_nldm_*.lib $(KIT_LIB)/asap7sc7p5t_DFFHQN*_SS_nldm_FAKE.lib)
+CHECKS_OPENROAD := openroad -python -exit -no_splash
+COPIES_NETLIST = $(or $(NETLIST),$(CHECKS_FLOW_RESULTS)/1_synth.odb)
+
+.PHONY: copies
+
+copies:
+	@test -f $(COPIES_NETLIST) || { echo "copies: no netlist at $(COPIES_NETLIST)"; exit 1; }
+	@$(CHECKS_OPENROAD) scripts/check_copies.py --netlist $(COPIES_NETLIST) --work $(CHECKS_BUILD)/copies \
+		--rtl $(FOURSTATE_RTL) $(FOURSTATE_MODELS) --lef $(CHECKS_LEFS) --liberty $(CHECKS_LIBERTY)
+
+# Twenty flops of copy B are cut out of a copy of the netlist, so the counts must differ.
+COPIES_SELFTEST_NETLIST = $(or $(NETLIST),$(CHECKS_FLOW_RESULTS)/1_2_yosys.v)
+
+.PHONY: copies-selftest
+copies-selftest:
+	@test -f $(COPIES_SELFTEST_NETLIST) || { echo "copies-selftest: no netlist at $(COPIES_SELFTEST_NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/copies
+	awk '/^module/ { copy_b = ($$2 ~ /u_dp_b/) } \
+		copy_b && cut < 20 && /^  DFF/ { skipping = 1; cut++ } \
+		!skipping { print } \
+		skipping && /^  \);/ { skipping = 0 }' $(COPIES_SELFTEST_NETLIST) > $(CHECKS_BUILD)/copies/broken.v
+	! $(MAKE) --no-print-directory copies NETLIST=$(CHECKS_BUILD)/copies/broken.v > $(CHECKS_BUILD)/copies/selftest.log 2>&1
+	grep -q 'copies: FAIL u_dp_a has [0-9]* flops and u_dp_b has' $(CHECKS_BUILD)/copies/selftest.log
+	@grep 'u_dp_\|FAIL' $(CHECKS_BUILD)/copies/selftest.log
+	@echo "copies-selftest: the check fails on the cut netlist, as it must"
+
+# GATING AND VT SHARES
+# Both read the final database unless NETLIST names another netlist or odb.
+SHARES_NETLIST = $(or $(NETLIST),$(CHECKS_FLOW_RESULTS)/6_final.odb)
+
+.PHONY: gating vt
+
+gating:
+	@test -f $(SHARES_NETLIST) || { echo "gating: no netlist at $(SHARES_NETLIST)"; exit 1; }
+	@$(CHECKS_OPENROAD) scripts/check_clock_gating.py --netlist $(SHARES_NETLIST) \
+		--lef $(CHECKS_LEFS) --liberty $(CHECKS_LIBERTY)
+
+vt:
+	@test -f $(SHARES_NETLIST) || { echo "vt: no netlist at $(SHARES_NETLIST)"; exit 1; }
+	@$(CHECKS_OPENROAD) scripts/check_vt_mix.py --netlist $(SHARES_NETLIST) --lef $(CHECKS_LEFS)
+
+# Copies of a Verilog netlist with copy B's flops clocked straight from clk, and
+# with every RVT cell swapped for its SLVT twin, must fail.
+SHARES_SELFTEST_NETLIST = $(or $(NETLIST),$(CHECKS_FLOW_RESULTS)/1_2_yosys.v)
+
+.PHONY: gating-selftest vt-selftest
+
+gating-selftest:
+	@test -f $(SHARES_SELFTEST_NETLIST) || { echo "gating-selftest: no netlist at $(SHARES_SELFTEST_NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/shares
+	awk '/^module/ { copy_b = ($$2 ~ /u_dp_b/) } \
+		/^  (DFF|SDF)/ { flop = copy_b } /^  \);/ { flop = 0 } \
+		flop { sub(/\.CLK\([^)]*\)/, ".CLK(clk)") } { print }' \
+		$(SHARES_SELFTEST_NETLIST) > $(CHECKS_BUILD)/shares/ungated.v
+	! $(MAKE) --no-print-directory gating NETLIST=$(CHECKS_BUILD)/shares/ungated.v > $(CHECKS_BUILD)/shares/gating_selftest.log 2>&1
+	grep -q 'gating: FAIL' $(CHECKS_BUILD)/shares/gating_selftest.log
+	@grep 'behind\|FAIL' $(CHECKS_BUILD)/shares/gating_selftest.log
+	@echo "gating-selftest: the check fails on the ungated copy, as it must"
+
+vt-selftest:
+	@test -f $(SHARES_SELFTEST_NETLIST) || { echo "vt-selftest: no netlist at $(SHARES_SELFTEST_NETLIST)"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/shares
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(SHARES_SELFTEST_NETLIST) > $(CHECKS_BUILD)/shares/slvt.v
+	! $(MAKE) --no-print-directory vt NETLIST=$(CHECKS_BUILD)/shares/slvt.v > $(CHECKS_BUILD)/shares/vt_selftest.log 2>&1
+	grep -q 'vt: FAIL SLVT' $(CHECKS_BUILD)/shares/vt_selftest.log
+	@grep 'FAIL' $(CHECKS_BUILD)/shares/vt_selftest.log
+	@echo "vt-selftest: the check fails on the SLVT copy, as it must"

@@ -5,8 +5,8 @@ import gzip
 import re
 import sys
 
-MODULE = re.compile(r"^\s*module\s+\\?([\w$]+)", re.M)
-INSTANCE = re.compile(r"^\s*\\?([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)", re.M)
+INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "logic", "assign", "always", "initial",
             "supply0", "supply1", "tri", "parameter", "localparam", "function", "task", "specify"}
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
