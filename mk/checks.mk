@@ -192,3 +192,7 @@ vt-selftest:
 	grep -q 'vt: FAIL SLVT' $(CHECKS_BUILD)/shares/vt_selftest.log
 	@grep 'FAIL' $(CHECKS_BUILD)/shares/vt_selftest.log
 	@echo "vt-selftest: the check fails on the SLVT copy, as it must"
+
+# Every own check above on its damaged input, each of which must fail.
+.PHONY: checks-selftest
+checks-selftest: fourstate-selftest upset-selftest copies-selftest gating-selftest vt-selftest
