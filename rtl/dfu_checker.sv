@@ -162,15 +162,16 @@ module dfu_checker (
   assign config_commit = pass & (a_op == OP_CONFIG);
 
   // COMPLETION WORD
-  // After a mismatch at the limit with copy A empty, copy B's word is the only one.
+  // A valid bit lost in one copy leaves no trusted word, so that hard error
+  // returns zeros with the tag and side information of the copy still valid.
   logic [1:0]  status;
-  logic        use_b;
+  logic        lone;
   logic [15:0] tag;
   logic        discarded;
 
-  assign use_b = ~a_valid;
-  assign tag = use_b ? b_side.tag : a_side.tag;
-  assign discarded = use_b ? b_side.discard : a_side.discard;
+  assign lone = a_valid ^ b_valid;
+  assign tag = a_valid ? a_side.tag : b_side.tag;
+  assign discarded = a_valid ? a_side.discard : b_side.discard;
 
   always_comb begin
     if (hard) begin
@@ -182,10 +183,10 @@ module dfu_checker (
     end
   end
 
-  assign commit_word[63:0] = use_b ? b_result : a_result;
+  assign commit_word[63:0] = lone ? 64'd0 : a_result;
   assign commit_word[CPL_TAG +: 16] = tag;
-  assign commit_word[CPL_CC +: 2] = use_b ? b_cc : a_cc;
-  assign commit_word[CPL_FLAGS +: 4] = use_b ? b_flags : a_flags;
+  assign commit_word[CPL_CC +: 2] = lone ? 2'd0 : a_cc;
+  assign commit_word[CPL_FLAGS +: 4] = lone ? 4'd0 : a_flags;
   assign commit_word[CPL_STATUS +: 2] = status;
 
   // RETRY COUNTER

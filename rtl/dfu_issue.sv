@@ -333,7 +333,8 @@ module dfu_issue (
   end
 
   // S2 HOLD
-  // A CONFIG waits until copy A is empty, and nothing follows it until it commits.
+  // A CONFIG waits until copy A is empty, and nothing follows it until it
+  // commits. A CONFIG that will be discarded still waits, but holds nothing.
   logic discard_this;
   logic config_now;
   logic source_hold;
@@ -343,7 +344,7 @@ module dfu_issue (
   assign discard_this = discard & ~(is_config & resume) & ~poison;
   assign config_now = is_config & ~discard_this;
   assign source_hold = ~discard_this & ((reads_a & |(pending & srca_sel)) | (reads_b & |(pending & srcb_sel)));
-  assign config_hold = config_now & ~empty;
+  assign config_hold = is_config & ~empty;
   assign s2_go = s2_valid & s3_ready & ~source_hold & ~config_hold & ~config_in_flight & ~flush & ~stop;
 
   always_ff @(posedge clk) begin
