@@ -22,8 +22,10 @@ kinds = CellKinds(arguments.liberty)
 block = load_block(arguments.netlist, arguments.lef, arguments.top)
 
 
+# Flops of the top level itself have no unit in their name.
 def unit(name):
-    return re.split(r"[/.]", name.lstrip("\\"), maxsplit=1)[0]
+    found = re.match(r"^\\?([A-Za-z_]\w*)[/.]", name)
+    return found.group(1) if found else "top"
 
 
 # CLOCK SOURCE OF EACH FLOP
@@ -99,7 +101,7 @@ print(f"  {gated} of {total} flops behind a clock gate, {share:.2f}%")
 if apart_total:
     rest = 100.0 * (gated - apart_gated) / (total - apart_total)
     print(f"  without {arguments.pass_through}: {gated - apart_gated} of {total - apart_total}, {rest:.2f}%")
-print("  ungated flops by unit: " + ", ".join(f"{name} {count}" for name, count in ungated.most_common()))
+print("  ungated flops by unit: " + ", ".join(f"{name} {count}" for name, count in ungated.most_common(12)))
 print("  ungated flops by clock source: " + ", ".join(f"{name} {count}" for name, count in sources.most_common()))
 if share < arguments.minimum_pct:
     print(f"gating: FAIL {share:.2f}% under {arguments.minimum_pct:.0f}%")
