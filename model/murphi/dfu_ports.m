@@ -6,8 +6,9 @@ const
   RESET_CYCLES : 4;
 
 -- RULE SWITCHES
--- Each switch selects the rule that doc/retry_model.rst gives. The model is
--- also run with each one inverted, and every such run must fail.
+-- Each switch selects a rule of "IWATE-DFU retry and port models", section
+-- Rules found by the models. make model also runs each one inverted, and
+-- every such run must find its counterexample.
   READY_FROM_NEXT_COUNT    : true;
   READY_LOW_UNTIL_STAGE_3  : true;
   FIFO_READ_COUNTS_FLIGHT  : true;

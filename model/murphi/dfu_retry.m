@@ -7,8 +7,9 @@ const
   KIND_COUNT  : 6;
 
 -- RULE SWITCHES
--- Each switch selects the rule that doc/retry_model.rst gives. The model is
--- also run with each one inverted, and every such run must fail.
+-- Each switch selects a rule of "IWATE-DFU retry and port models", section
+-- Rules found by the models. make model also runs each one inverted, and
+-- every such run must find its counterexample.
   FLUSH_KEEPS_INPUT_REGISTER : true;
   RESTORE_BEATS_S7_WRITE     : true;
   CHECK_OFF_IN_FLUSH_CYCLE   : true;
