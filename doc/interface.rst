@@ -219,8 +219,10 @@ their state after the last commit, and the packet and every younger one are
 read again from the issue queue. Retries are invisible in the completion
 words. The retry counter counts consecutive retries of the oldest packet and
 clears at each commit. A mismatch while the counter equals the retry limit is
-a hard error instead of a retry: that packet completes with copy A's result,
-condition code and flags and status hard error, ``ras_hard_error`` rises and
+a hard error instead of a retry: that packet completes with status hard
+error, with copy A's result, condition code and flags when both copies hold
+it, or with those fields zero and the tag of the copy that holds it when
+only one does, ``ras_hard_error`` rises and
 stays high until reset, no further packet executes or completes, the
 completions already committed still drain, and ``iss_ready`` stays low.
 

@@ -109,11 +109,29 @@ packets behind it are flushed and never complete. A packet whose queue entry
 held a double-bit error becomes a no-operation marked ``poison`` at S2, and
 its commit is a hard error.
 
+The retry and port models (doc/retry_model.rst) settled these rules, each
+with a counterexample under the other reading:
+
+- The flush empties S1, S2 and both datapath copies, but never the input
+  register or its queue write, so a packet accepted at the edge that starts
+  the flush is kept.
+- In the flush cycle the restore of the working FPRs wins over the S7 write.
+- The check is off in the flush cycle. The packet in S8 then neither commits,
+  retries, traps nor counts toward the retry limit or the compare injection.
+- A hard error found by a valid-bit mismatch completes with the tag of the
+  copy that holds the packet, and with result, condition code and flags zero.
+- ``iss_ready`` loads from the credit count after this edge's acceptance and
+  return, so packet 129 is never admitted.
+- The completion buffer is read only while the FIFO count plus the word in
+  flight is below the FIFO depth.
+
 Serialization
 -------------
 
 A CONFIG waits in S2 until every older packet has committed, and no packet
-leaves S2 while a CONFIG is between S3 and its commit. The configuration
+leaves S2 while a CONFIG is between S3 and its commit, its S8 cycle included.
+A CONFIG that arrives while the unit discards, without ``resume``, is a
+no-operation and holds nothing behind it. The configuration
 registers load at the CONFIG's commit from copy A's result.
 
 Configuration and injection
