@@ -95,7 +95,7 @@ module dfu #(
   side_t       a_side;
 
   // COPY B OUTPUTS
-  // Copy B's scoreboard, FPR write and destination outputs are left open: only
+  // Copy B's scoreboard, FPR write and destination outputs are left open. Only
   // its checked word and valid bit are compared against copy A.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        b_s3_ready;

@@ -127,8 +127,8 @@ module dfu_checker (
   end
 
   // COMPARE
-  // This is the critical path of the block: a flat XOR of the two checked
-  // words reduced by an OR tree, driving the commit and gate enables directly.
+  // The compare is the critical path of the block. It stays a flat XOR reduced
+  // by an OR tree, and its result drives the commit and gate enables directly.
   logic [CHK_BITS-1:0] checked_a;
   logic [CHK_BITS-1:0] checked_b;
   logic                differ;
@@ -252,7 +252,7 @@ module dfu_checker (
   end
 
   // RAS OUTPUTS
-  // Two words corrected in one cycle give two pulses, so a small backlog is kept.
+  // Two words corrected in one cycle give two pulses in turn, from a small backlog.
   logic [1:0] ecc_backlog;
   logic [2:0] ecc_total;
 

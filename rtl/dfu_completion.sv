@@ -65,7 +65,7 @@ module dfu_completion (
   assign write_codeword = {write_check, write_word} ^ inject_mask;
 
   // POINTERS
-  // Eight bits each, so that a full buffer differs from an empty one.
+  // An extra wrap bit tells a full buffer from an empty one.
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
   logic       write_pointer_clk;
@@ -169,7 +169,7 @@ module dfu_completion (
   assign ecc_corrected = read_pending & read_single;
 
   // OUTPUT FIFO
-  // Entry 0 is always the head, so the port is driven straight from its flops.
+  // Entry 0 is always the head and drives the port straight from its flops.
   logic [87:0] fifo_word [3];
   logic        pop;
   logic        push;

@@ -2,7 +2,7 @@
 module dfu_fpr (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        restore,        // flush cycle: every working register takes its checkpoint
+  input  logic        restore,        // working registers take the checkpoint
   input  logic        write_en,
   input  logic [15:0] write_sel,
   input  logic [63:0] write_data,

@@ -1,4 +1,4 @@
-// Issue side: input register, queue with SEC-DED, credits, dispatch, S1 decode and the S2 hold.
+// Issue side of the unit, from the input register through the queue to the S2 hold.
 module dfu_issue (
   input  logic                 clk,
   input  logic                 rst,
@@ -77,8 +77,8 @@ module dfu_issue (
   assign accepted = input_valid & input_ready;
 
   // CREDITS
-  // Ready is dropped one packet early: the accept in the current cycle is not
-  // known until the next, so it is counted as if it happens.
+  // The accept in the current cycle is not known until the next. It is counted
+  // as if it happens, and ready falls one packet early.
   logic [7:0] outstanding;
   logic [7:0] outstanding_next;
   logic [8:0] committed_credits;
@@ -130,7 +130,7 @@ module dfu_issue (
   assign queue_write = accepted & ~rst;
 
   // POINTERS
-  // Eight bits each, so that a full queue differs from an empty one.
+  // An extra wrap bit tells a full queue from an empty one.
   logic [7:0] write_pointer;
   logic [7:0] dispatch_pointer;
   logic [7:0] commit_pointer;
@@ -187,8 +187,8 @@ module dfu_issue (
   end
 
   // QUEUE MACROS
-  // The write pointer moves at the write edge, so an entry becomes readable
-  // from the cycle after its write and is never read while it is written.
+  // The write pointer moves at the write edge. An entry becomes readable from
+  // the cycle after its write and is never read while it is written.
   logic [63:0] read_low;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] read_high;  // top 8 bits are not used
@@ -215,7 +215,7 @@ module dfu_issue (
   );
 
   // S1 CONTROL
-  // The macro holds its output while ren is low, so a stalled S1 needs no register.
+  // A stalled S1 needs no register because the macro holds its output while ren is low.
   logic s1_valid;
   logic s1_fresh;
   logic s1_advance;

@@ -8,7 +8,7 @@ module dfu_reset_sync (
 
   logic [2:0] stage;
 
-  // ASAP7 scan flops have no asynchronous reset, so the assertion is sampled too.
+  // The assertion is sampled as well, because ASAP7 scan flops have no asynchronous reset.
   always_ff @(posedge clk) begin
     stage[0] <= ~rst_n;
     stage[1] <= stage[0];

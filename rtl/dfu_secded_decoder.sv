@@ -1,4 +1,4 @@
-// Extended Hamming decoder: corrects one bit, flags two.
+// Extended Hamming decoder that corrects one bit and flags two.
 module dfu_secded_decoder #(
   parameter int DATA_BITS = 112
 ) (

@@ -16,7 +16,7 @@ module dfu_secded_encoder #(
     end
   endfunction
 
-  // Overall parity folded onto the data bits: a bit counts once for itself and
+  // Overall parity folded onto the data bits. A bit counts once for itself and
   // once for each Hamming check that covers it.
   function automatic logic [DATA_BITS-1:0] parity_mask();
     for (int i = 0; i < DATA_BITS; i++) begin
