@@ -60,6 +60,31 @@ and its own copy of the packet's side information (tag and status hints).
 The issue side up to the S2 register is shared by both copies, and is covered
 by the queue's SEC-DED.
 
+Datapath formats
+----------------
+
+=========  =====================================================================
+Register   Content
+=========  =====================================================================
+S3 input   both operands as DPD words, opcode, rounding mode, destination, side
+S4 input   both 16-digit coefficients, swapped so that X has the larger exponent
+           (X is also the multiplicand), biased exponents, exponent difference,
+           leading-zero count of X, signs, effective operation, special class
+S5 input   X shifted left into its leading zeros, Y as 18 digits (16, guard and
+           round) shifted right and nines'-complemented for a subtraction,
+           sticky, and a flag that a one-digit left normalization may follow
+S6 input   18-digit sum, carry-out and sticky; the product from P2 joins here
+           in the same format
+S7 input   rounded coefficient, final exponent, fold-down amount and flags
+=========  =====================================================================
+
+The S5 adder is a compound BCD adder, giving the sum and the sum plus one,
+over a Kogge-Stone digit prefix. An inexact subtraction takes carry-in as the
+inverse of sticky, and the nines' complement of the sum is chosen when Y is
+the larger. S6 shifts one digit left, bringing the guard digit in, when an
+effective subtraction lost its top digit after Y was shifted right
+(design review DR-1).
+
 Multiply
 --------
 
@@ -68,7 +93,13 @@ A multiply leaves the add path after S3. It holds the multiplier for
 into a decimal carry-save accumulator. P1 adds the accumulator and counts the
 product's digits, and P2 shifts the product right to 16 digits with guard,
 round and sticky, also below the subnormal threshold. The product then enters
-S6. Two rules keep the order and the rate:
+S6. The multiplier forms each cycle's partial products from digit-product
+tables, and each of the 32 columns keeps one digit and a small carry. The
+shift amount of P2, max(na + nb - 16, Etiny - q, 0) for operand digit counts
+na and nb, and the tiny and fold-down checks are worked out from the
+operands during the iterations. When the product has one digit fewer than
+anticipated, the S6 left shift of DR-1 corrects it. Two rules keep the order
+and the rate:
 
 - A multiply waiting in S3 starts its first iteration in the cycle after the
   previous multiply's last iteration, so independent multiplies start every
