@@ -158,7 +158,7 @@ module dfu_checker (
   assign hard = fail | (pass & a_side.poison);
 
   assign commit = pass | fail;
-  assign checkpoint_en = pass & a_wen & ~trap & ~a_side.poison;
+  assign checkpoint_en = pass & a_wen & ~trap & ~a_side.poison & ~a_side.discard;
   assign config_commit = pass & (a_op == OP_CONFIG);
 
   // COMPLETION WORD
