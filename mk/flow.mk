@@ -1,0 +1,88 @@
+FLOW_WORK := $(abspath $(BUILD))/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/dfu/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/dfu/base
+FLOW_FLOORPLAN := $(FLOW_WORK)/floorplan
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CONFIG := $(abspath flow/config.mk)
+
+# Flops without a scan twin are barred as well as the platform's own list, which the
+# platform sets with '=' and so only the command line can extend.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+
+# The thread count is pinned, so that every run repeats exactly.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := $(wildcard flow/constraints/*.sdc)
+FLOW_SETTINGS := flow/config.mk mk/flow.mk
+
+.PHONY: synth floorplan place ci-flow check-floorplan place-timing
+
+# SYNTHESIS
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_SETTINGS) flow/scripts/synth_keep.tcl
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# FLOORPLAN
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_FLOORPLAN)/outline.mk $(FLOW_FLOORPLAN)/macros.tcl &: $(FLOW_RESULTS)/1_synth.odb flow/scripts/floorplan.py
+	mkdir -p $(FLOW_FLOORPLAN)
+	openroad -python -exit -no_splash flow/scripts/floorplan.py $< $(FLOW_FLOORPLAN)
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_FLOORPLAN)/outline.mk flow/scripts/scan_swap.tcl
+	$(ORFS) do-2_1_floorplan
+
+$(FLOW_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_FLOORPLAN)/macros.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(FLOW_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn
+
+$(FLOW_FLOORPLAN)/pins.tcl: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb flow/scripts/pins.py
+	openroad -python -exit -no_splash flow/scripts/pins.py $< $(FLOW_FLOORPLAN)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_FLOORPLAN)/pins.tcl flow/scripts/place_io.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/place_io.tcl) RUN_LOG_NAME_STEM=2_5_place_io
+
+# PLACEMENT
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb flow/scripts/scan_stitch.tcl
+	$(ORFS) do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_4_place_resized.odb
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CHECKS
+# CI stops after global placement, where the scan chains are stitched.
+ci-flow: $(FLOW_RESULTS)/3_3_place_gp.odb
+	for mode in func shift flow; do \
+		DFU_CHECK_ODB=$< DFU_CHECK_SDC=$(abspath flow/constraints)/dfu_$$mode.sdc \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_$$mode || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$<
+
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_CONFIG ?= flow/config.mk
+
+check-floorplan:
+	openroad -python -exit -no_splash scripts/check_floorplan.py \
+		--odb $(FLOORPLAN_ODB) --synth $(FLOW_RESULTS)/1_synth.odb --config $(FLOORPLAN_CONFIG)
+
+# Setup and hold at both corners on the placed design, in the functional mode.
+place-timing: $(FLOW_RESULTS)/3_place.odb
+	DFU_CHECK_ODB=$< DFU_CHECK_SDC=$(abspath flow/constraints/dfu_func.sdc) \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) RUN_LOG_NAME_STEM=3_place_timing
