@@ -40,12 +40,19 @@ are high. ``iss_ready`` does not depend on ``iss_valid`` in the same cycle, and
 ``cpl_valid`` does not depend on ``cpl_ready``. Once ``cpl_valid`` is high it
 stays high, with ``cpl_data`` unchanged, until the word is taken.
 
-``iss_ready`` is high while fewer than 128 packets have been accepted and not
-yet returned on the completion port. The sender may drop ``iss_valid`` or
+At most 128 packets are outstanding, counted from their acceptance to their
+return on the completion port. ``iss_ready`` is a register, so it is set from
+the count at the previous edge: it is high after edge k when the packets
+accepted before edge k, less the words taken before edge k, plus one if
+``iss_ready`` was high before edge k, are at most 127. Packet 129 is never
+admitted, exactly 128 can be outstanding, and a word taken lets one more
+packet in from the second edge after it. With 127 outstanding and no
+traffic, ``iss_ready`` is high in every other cycle. The sender may drop ``iss_valid`` or
 change ``iss_data`` at any time. The load-data stage has no back-pressure: a
 beat that enters with ``ldb_in_valid`` at edge k leaves on ``ldb_out_valid``
 and ``ldb_out_data`` after edge k+1. ``ldb_out_data`` holds its last value
-while ``ldb_out_valid`` is low.
+while ``ldb_out_valid`` is low, unless the configuration's ``gate_ldb`` bit
+forces the stage's clock gate open.
 
 Issue packet
 ------------
@@ -202,7 +209,12 @@ issue queue codeword is 120 bits, the packet in bits
 111:0 and the check bits in 119:112. The completion codeword is 96 bits, the
 word in bits 87:0 and the check bits in 95:88. Both codes are extended Hamming
 codes that correct one bit and detect two. A corrected word pulses
-``ras_ecc_corrected``, each time it is read. A double error in the issue queue
+``ras_ecc_corrected`` for one cycle each time it is read, an error in a check
+bit included. Corrections in both memories in one cycle give two consecutive
+cycles high, so the number of cycles high always equals the number of
+corrected reads. Every CONFIG sets the memory injection from its own
+``mtarget``, so a CONFIG with ``mtarget`` 0 disarms one that has not yet
+struck. A double error in the issue queue
 gives a completion with status hard error, result, condition code and flags
 zero, and the tag as read, also while the unit discards after a trap. A
 double error in the completion buffer gives status uncorrectable, with every
