@@ -128,3 +128,11 @@ Second round
      - A trapped packet writes no FPR. Younger packets are discarded until a
        CONFIG with ``resume``.
      - bench ``config`` (overflow trap with a dependent packet queued)
+   * - DR-14
+     - An upset in copy A's tag, destination or opcode field of the result
+       register passes a check of the 71-bit word alone: a wrong tag returns
+       with status done, or the checkpoint is written to the wrong FPR.
+     - high
+     - The check also compares opcode, one-hot destination, tag and the
+       discard and poison marks of both copies (109 bits).
+     - upset test (``make upset``, runs ``tag``, ``destination``, ``opcode``)

@@ -225,7 +225,8 @@ Checking and retry
 ------------------
 
 Both datapath copies execute every packet. At its check the unit compares the
-copies' checked words and their valid bits. On a mismatch the packet does not
+copies' valid bits, their checked words, and the opcode, destination and tag
+that each copy carries. On a mismatch the packet does not
 commit: ``ras_retry`` pulses, the pipeline is emptied, the FPRs return to
 their state after the last commit, and the packet and every younger one are
 read again from the issue queue. Retries are invisible in the completion

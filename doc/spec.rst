@@ -119,7 +119,9 @@ Commit, retry and traps
 -----------------------
 
 S8 compares the two copies' valid bits and, where both are valid, their
-71-bit checked words. A match commits the packet: the checkpoint FPR takes
+71-bit checked words together with the fields that the commit takes from
+copy A: opcode, one-hot destination, tag and the discard and poison marks
+(109 bits in all). A match commits the packet: the checkpoint FPR takes
 copy A's result if the packet writes an FPR, the completion write stage takes
 the completion word, and the commit pointer advances. A mismatch registers
 the retry flag. In the next cycle, the flush cycle, every stage of both

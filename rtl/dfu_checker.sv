@@ -10,6 +10,7 @@ module dfu_checker (
   input  logic [3:0]     a_flags,
   input  logic           a_wen,
   input  logic [3:0]     a_op,
+  input  logic [15:0]    a_dst_sel,
   input  dfu_pkg::side_t a_side,
   // copy B result register
   input  logic           b_valid,
@@ -18,9 +19,8 @@ module dfu_checker (
   input  logic [3:0]     b_flags,
   input  logic           b_wen,
   input  logic [3:0]     b_op,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  dfu_pkg::side_t b_side,          // the poison mark is taken from copy A
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [15:0]    b_dst_sel,
+  input  dfu_pkg::side_t b_side,
   // commit
   output logic           commit,
   output logic [87:0]    commit_word,
@@ -137,7 +137,16 @@ module dfu_checker (
 
   assign checked_a = {a_wen, a_flags, a_cc, a_result};
   assign checked_b = {b_wen, b_flags, b_cc, b_result} ^ inject_mask;
-  assign differ = |(checked_a ^ checked_b);
+
+  // The commit takes the tag, destination and opcode from copy A, so they are
+  // compared too. An upset there would otherwise return a wrong tag or write
+  // the wrong checkpoint register with status done.
+  logic [37:0] control_a;
+  logic [37:0] control_b;
+
+  assign control_a = {a_op, a_dst_sel, a_side};
+  assign control_b = {b_op, b_dst_sel, b_side};
+  assign differ = |(checked_a ^ checked_b) | |(control_a ^ control_b);
   assign mismatch = (a_valid ^ b_valid) | (a_valid & differ);
   assign check = (a_valid | b_valid) & ~flush & ~hard_error;
 

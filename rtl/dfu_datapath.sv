@@ -209,6 +209,7 @@ module dfu_datapath #(
 
   // S4: ALIGN
   logic        s4_raw;
+  logic        s4_hold;
   logic [63:0] align_x;
   logic [71:0] align_y;
   logic        align_sticky;
@@ -216,6 +217,7 @@ module dfu_datapath #(
   logic        align_may_normalize_left;
 
   assign s4_raw = (s4_packet.op == OP_LOAD) | (s4_packet.op == OP_CONFIG);
+  assign s4_hold = s4_packet.special | s4_raw;
 
   dfu_dp_align u_align (
     .x_coefficient       (s4_x_coefficient),
@@ -226,7 +228,7 @@ module dfu_datapath #(
     .x_leading_zeros     (s4_x_leading_zeros),
     .x_zero              (s4_x_zero),
     .effective_sub       (s4_effective_sub),
-    .hold                (s4_packet.special | s4_raw),
+    .hold                (s4_hold),
     .x_aligned           (align_x),
     .y_aligned           (align_y),
     .sticky              (align_sticky),
@@ -266,16 +268,20 @@ module dfu_datapath #(
   end
 
   // S5: ADD
+  logic        s5_raw;
   logic [71:0] add_digits;
   logic        add_carry;
   logic        add_sign;
+
+  // Named nets rather than port expressions, which Icarus evaluates wrongly on packed structs
+  assign s5_raw = (s5_packet.op == OP_LOAD) | (s5_packet.op == OP_CONFIG);
 
   dfu_dp_add u_add (
     .x_aligned     (s5_x),
     .y_aligned     (s5_y),
     .sticky        (s5_sticky),
     .effective_sub (s5_effective_sub),
-    .raw           ((s5_packet.op == OP_LOAD) | (s5_packet.op == OP_CONFIG)),
+    .raw           (s5_raw),
     .x_sign        (s5_x_sign),
     .y_sign        (s5_y_sign),
     .digits        (add_digits),

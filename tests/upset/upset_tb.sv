@@ -249,13 +249,13 @@ module upset_tb;
   bit      mismatch_due;
 
   always @(negedge clk) begin
-    logic [70:0] checked_a;
-    logic [70:0] checked_b;
-    bit          mismatch;
+    logic [108:0] checked_a;
+    logic [108:0] checked_b;
+    bit           mismatch;
     cycle++;
     if (rst_n && !in_reset) begin
-      checked_a = {dut.a_wen, dut.a_flags, dut.a_cc, dut.a_result};
-      checked_b = {dut.b_wen, dut.b_flags, dut.b_cc, dut.b_result};
+      checked_a = {dut.a_op, dut.a_dst_sel, dut.a_side, dut.a_wen, dut.a_flags, dut.a_cc, dut.a_result};
+      checked_b = {dut.b_op, dut.b_dst_sel, dut.b_side, dut.b_wen, dut.b_flags, dut.b_cc, dut.b_result};
       mismatch = (dut.a_valid || dut.b_valid) && !dut.flush && !dut.stop
                  && ((dut.a_valid != dut.b_valid) || (dut.a_valid && checked_a !== checked_b));
       if (mismatch_due && !ras_retry) fail("a mismatch at the check gave no ras_retry pulse");
