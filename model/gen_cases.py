@@ -454,7 +454,56 @@ def mul():
         b = random_finite(rng, rng.randint(-398, -150) if small else rng.randint(0, 369))
         case.load(index % 6, a)
         case.op(OP_MUL, 6 + index % 10, index % 6, b=b, rmode=rng.randrange(8))
+
+    case.comment("products far below Etiny, shifted right past the round digit")
+    for shift in (33, 34, 35, 36, 40, 47, 63, 64, 65, 96, 127, 128, 200):
+        digits = rng.randint(2, 32)
+        a, b = product_operands(rng, digits, rng.random() < 0.5, -shift - dpd.BIAS)
+        for rmode in MODES:
+            sign = rng.getrandbits(1)
+            case.load(1, a ^ sign * dpd.SIGN_BIT)
+            case.op(OP_MUL, 3, 1, b=b, rmode=rmode)
+            case.op(OP_MUL, 4, 1, b=negate(b), rmode=rmode)
+
+    # The unit anticipates the product's digit count from the operands' leading
+    # zeros and picks its tiny and fold-down tests by whether the top digit is
+    # there. Only inexact products can show tininess, so products of 17 or more
+    # digits sit at the tininess threshold and shorter ones at the fold-down one.
+    case.comment("digit-count corners at the tininess and fold-down thresholds")
+    for digits in range(2, 33):
+        thresholds = (15, 16, 17) if digits > 16 else (783, 784, 785)
+        for full in (True, False):
+            for threshold in thresholds:
+                a, b = product_operands(rng, digits, full, threshold - digits - dpd.BIAS)
+                case.load(1, a ^ rng.getrandbits(1) * dpd.SIGN_BIT)
+                case.op(OP_MUL, 3, 1, b=b, rmode=rng.randrange(5))
     return case
+
+
+def coefficient(rng, digits, leading):
+    """A coefficient of exactly digits digits, its leading digit from leading, its last 1, 3, 7 or 9."""
+    if digits == 1:
+        return rng.choice([digit for digit in leading if digit in (1, 3, 7, 9)])
+    middle = rng.randrange(10 ** (digits - 2)) if digits > 2 else 0
+    return (rng.choice(leading) * 10 ** (digits - 1) + middle * 10 + rng.choice((1, 3, 7, 9)))
+
+
+def product_operands(rng, digits, full, exponent):
+    """Operand words whose coefficient digit counts add up to digits and whose exponents add up to exponent.
+
+    With full set the product has that many digits, else one fewer.
+    """
+    a_digits = rng.randint(max(1, digits - 16), min(16, digits - 1))
+    b_digits = digits - a_digits
+    a_coefficient = coefficient(rng, a_digits, (4, 5, 6, 7, 8, 9) if full else (1, 2))
+    b_coefficient = coefficient(rng, b_digits, (3, 4, 5, 6, 7, 8, 9) if full else (1, 2))
+    if len(str(a_coefficient * b_coefficient)) != (digits if full else digits - 1):
+        raise ValueError(f"{a_coefficient} x {b_coefficient} misses the digit count")
+    low = max(dpd.EXPONENT_MIN, exponent - dpd.EXPONENT_MAX)
+    high = min(dpd.EXPONENT_MAX, exponent - dpd.EXPONENT_MIN)
+    a_exponent = rng.randint(low, high)
+    return (dpd.encode64(Decimal((0, tuple(map(int, str(a_coefficient))), a_exponent))),
+            dpd.encode64(Decimal((0, tuple(map(int, str(b_coefficient))), exponent - a_exponent))))
 
 
 # CONFIGURATION, TRAPS AND RESERVED OPCODES
@@ -551,6 +600,23 @@ def config_case():
         case.issue(Packet(op=op, dst=rng.randrange(16), srca=rng.randrange(16), srcb=rng.randrange(16),
                           mem=rng.getrandbits(64), tag=None))
         case.op(OP_ADD, rng.randrange(16), 6, 7)
+
+    # The CONFIG holds the packets behind it, so they leave S2 one a cycle once
+    # it commits. The younger writes are then in flight when the add traps.
+    case.comment("younger writes one to three packets behind a trapping add")
+    case.load(1, word("1000000000000000"))
+    case.load(2, word("7"))
+    case.load(4, word("3"))
+    for distance in (1, 2, 3):
+        case.config(trap=INEXACT)
+        case.op(OP_ADD, 3, 1, b=word("25E-1"))
+        for _ in range(distance - 1):
+            case.op(OP_CMP, 0, 4, 4)
+        case.load(2, word(f"{100 + distance}"))
+        case.op(OP_ADD, 4, 2, 2)
+        case.config(resume=1)
+        case.op(OP_ADD, 5, 2, 4)
+        case.op(OP_ADD, 6, 5, 3)
     return case
 
 
@@ -618,6 +684,29 @@ def inject():
         for _ in range(8):
             case.op(rng.choice((OP_ADD, OP_SUB, OP_MUL, OP_CMP)), 8 + rng.randrange(8),
                     rng.choice(case.written()), rng.choice(case.written()))
+    case.reset()
+
+    # The run issues without gaps, so packets are still arriving when the add
+    # is checked and in the flush cycle after it.
+    case.comment("retry with packets accepted in its check and flush cycles")
+    operands()
+    case.config(cbit=9, ccount=1, wait=True)
+    case.op(OP_ADD, 8, 1, 2)
+    for index in range(40):
+        case.op(rng.choice((OP_ADD, OP_SUB, OP_CMP)), 9 + index % 7, rng.randrange(8), rng.randrange(8))
+    case.reset()
+
+    # The younger add is in S8 during the flush cycle. Its check there must not
+    # count, so both cases end in a hard error after exactly one retry.
+    for count in (15, 2):
+        case.comment(f"limit 1, {count} corrupted checks, two independent adds back to back")
+        operands()
+        case.config(limit=1, cbit=rng.randrange(71), ccount=count)
+        case.op(OP_ADD, 8, 1, 2)
+        case.op(OP_ADD, 9, 3, 4)
+        case.op(OP_ADD, 10, 5, 6)
+        if count == 15:
+            case.reset()
     return case
 
 
@@ -699,7 +788,53 @@ def ecc():
     traffic()
     target(TARGET_COMPLETION, 90, cbit=66, ccount=1)
     traffic()
+    case.reset()
+
+    # A double error whose syndrome names another column must not be corrected
+    # there. These pairs alias onto each tag, condition code and flag bit.
+    case.comment("completion buffer double errors whose syndrome names a visible bit")
+    load_all(case, 0, 8)
+    for visible in range(64, 86):
+        bit0, bit1 = aliasing_pair(rng, 88, visible)
+        target(TARGET_COMPLETION, bit0, bit1, 1)
+        case.op(rng.choice((OP_ADD, OP_SUB, OP_MUL)), 9, rng.randrange(8), rng.randrange(8))
+    case.reset()
+
+    # A poisoned packet never uses its bmem bit, so that aliasing shows nothing at the ports.
+    case.comment("issue queue double errors whose syndrome names the bmem bit or a tag bit")
+    for visible in (16, *range(21, 37)):
+        load_all(case, 0, 3)
+        bit0, bit1 = aliasing_pair(rng, 112, visible, avoid=range(16, 37))
+        target(TARGET_QUEUE, bit0, bit1, 1)
+        case.op(OP_ADD, 9, 1, 2)
+        case.reset()
+    load_all(case, 0, 3)
+    target(TARGET_QUEUE, 30, 119, 1)
+    case.op(OP_SUB, 9, 1, 2)
     return case
+
+
+def hamming_column(index):
+    """Position of data bit index in the SEC-DED codes, the index-th that is not a power of two."""
+    position = 2
+    for _ in range(index + 1):
+        position += 1
+        while position & (position - 1) == 0:
+            position += 1
+    return position
+
+
+def aliasing_pair(rng, data_bits, visible, avoid=()):
+    """Two codeword bits, neither in avoid, whose double error has the syndrome of data bit visible."""
+    def syndrome(bit):
+        if bit < data_bits:
+            return hamming_column(bit)
+        return 1 << (bit - data_bits) if bit < data_bits + 7 else 0
+
+    bits = [bit for bit in range(data_bits + 8) if bit != visible and bit not in avoid]
+    pairs = [(first, second) for first in bits for second in bits
+             if first < second and syndrome(first) ^ syndrome(second) == hamming_column(visible)]
+    return rng.choice(pairs)
 
 
 # RESET

@@ -1,10 +1,12 @@
 import pathlib
+import random
 import re
 import shutil
 import subprocess
 import tempfile
 import unittest
 
+import dpd
 import gen_cases
 from dfu_model import Packet, UnitModel
 
@@ -108,6 +110,36 @@ class Format(unittest.TestCase):
             packets = sum(1 for line in text.splitlines() if line.startswith("P "))
             self.assertLess(packets, 3000, name)
             self.assertEqual(text.count("\nR\n") + 1, text.count("\nT "), name)
+
+
+class Operands(unittest.TestCase):
+    def test_hamming_columns_skip_the_check_positions(self):
+        columns = [gen_cases.hamming_column(index) for index in range(112)]
+        self.assertEqual(columns[:6], [3, 5, 6, 7, 9, 10])
+        self.assertEqual(columns[-1], 119)
+        self.assertEqual(gen_cases.hamming_column(87), 95)
+        self.assertFalse([column for column in columns if column & (column - 1) == 0])
+
+    def test_aliasing_pairs_name_the_visible_column(self):
+        rng = random.Random(1)
+        for data_bits, visible, avoid in ((112, 16, range(16, 37)), (112, 30, range(16, 37)), (88, 70, ())):
+            first, second = gen_cases.aliasing_pair(rng, data_bits, visible, avoid)
+            syndromes = [gen_cases.hamming_column(bit) if bit < data_bits
+                         else (1 << (bit - data_bits)) & 0x7F for bit in (first, second)]
+            self.assertEqual(syndromes[0] ^ syndromes[1], gen_cases.hamming_column(visible))
+            self.assertNotIn(first, avoid)
+            self.assertNotIn(second, avoid)
+
+    def test_product_operands_give_the_digit_count_and_exponent(self):
+        rng = random.Random(2)
+        for digits in range(2, 33):
+            for full in (True, False):
+                a, b = (dpd.decode64(word).as_tuple()
+                        for word in gen_cases.product_operands(rng, digits, full, -500))
+                self.assertEqual(len(a.digits) + len(b.digits), digits)
+                product = int("".join(map(str, a.digits))) * int("".join(map(str, b.digits)))
+                self.assertEqual(len(str(product)), digits if full else digits - 1)
+                self.assertEqual(a.exponent + b.exponent, -500)
 
 
 if __name__ == "__main__":
