@@ -77,7 +77,7 @@ module checker_props (
   logic                hard_completion;
   logic [1:0]          status;
 
-  // Reference state, loaded from a CONFIG's own word at its commit
+  // Reference model state
   logic [3:0] limit;
   logic [3:0] retries;                    // retries since the last commit, as seen on ras_retry
   logic [6:0] compare_bit;
