@@ -696,6 +696,19 @@ def inject():
         case.op(rng.choice((OP_ADD, OP_SUB, OP_CMP)), 9 + index % 7, rng.randrange(8), rng.randrange(8))
     case.reset()
 
+    # Every register holds all zeros once, and each of its bits is set in one of
+    # the other two patterns, so a checkpoint bit stuck either way shows in a product.
+    case.comment("every register restored from its checkpoint and read back")
+    patterns = (word("0E-398"), word("-7777777777777777E+113"), word("-7999999999999999E+369"))
+    for turn in range(3):
+        for number in range(16):
+            case.load(number, patterns[(turn + number) % 3])
+        case.config(cbit=rng.randrange(71), ccount=1)
+        case.op(OP_CMP, 0, 0, 1)
+        for number in range(16):
+            case.op(OP_MUL, number, number, b=word("1"))
+    case.reset()
+
     # The younger add is in S8 during the flush cycle. Its check there must not
     # count, so both cases end in a hard error after exactly one retry.
     for count in (15, 2):
@@ -898,6 +911,12 @@ def workload():
     for number in range(6):
         case.load(number, random_finite(case.rng, case.rng.randint(-8, 8)))
     independent_stream(case, 200, (OP_MUL,))
+
+    # A LOAD reads no register, so source fields that name a pending one must not hold it.
+    case.comment("loads whose unused source fields name the registers just written")
+    for index in range(200):
+        case.issue(Packet(op=OP_LOAD, dst=6 + index % 10, srca=6 + (index - 1) % 10,
+                          srcb=6 + (index - 2) % 10, mem=random_finite(case.rng), tag=None))
     return case
 
 
