@@ -811,6 +811,18 @@ def ecc():
         bit0, bit1 = aliasing_pair(rng, 88, visible)
         target(TARGET_COMPLETION, bit0, bit1, 1)
         case.op(rng.choice((OP_ADD, OP_SUB, OP_MUL)), 9, rng.randrange(8), rng.randrange(8))
+
+    # Bit 127 lies past both codewords, so the second half of each sweep
+    # inverts only mbit1. An injection decoder that matches a wrong bit number
+    # then makes a double error out of a single one.
+    case.comment("every injection bit number, one bit at a time, in both memories")
+    for mtarget in (TARGET_QUEUE, TARGET_COMPLETION):
+        for bit in range(128):
+            target(mtarget, bit)
+            case.op(OP_ADD, 9, rng.randrange(8), rng.randrange(8))
+        for bit in range(127):
+            target(mtarget, 127, bit, 1)
+            case.op(OP_ADD, 9, rng.randrange(8), rng.randrange(8))
     case.reset()
 
     # A poisoned packet never uses its bmem bit, so that aliasing shows nothing at the ports.
@@ -860,6 +872,19 @@ def reset_case():
         random_stream(case, case.rng.randint(20, 60), ops, (0, 5))
         if index < 9:
             case.reset()
+
+    # The testbench aims its reset in these segments at a cycle whose check fails.
+    for _ in range(4):
+        case.reset()
+        case.comment("permanent fault at the largest retry limit")
+        load_all(case, 0, 8)
+        case.config(limit=15, cbit=case.rng.randrange(71), ccount=15)
+        for _ in range(30):
+            case.op(case.rng.choice((OP_ADD, OP_SUB, OP_MUL, OP_CMP)), 8 + case.rng.randrange(8),
+                    case.rng.randrange(8), case.rng.randrange(8))
+    case.reset()
+    load_all(case, 0, 4)
+    random_stream(case, 20, ops, (0,))
     return case
 
 
@@ -917,6 +942,14 @@ def workload():
     for index in range(200):
         case.issue(Packet(op=OP_LOAD, dst=6 + index % 10, srca=6 + (index - 1) % 10,
                           srcb=6 + (index - 2) % 10, mem=random_finite(case.rng), tag=None))
+
+    case.comment("configuration packets behind a multiply, an add and a load")
+    case.op(OP_MUL, 6, 0, 1)
+    case.config()
+    case.op(OP_ADD, 7, 2, 3)
+    case.config()
+    case.load(8, random_finite(case.rng))
+    case.config()
     return case
 
 
