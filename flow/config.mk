@@ -59,10 +59,11 @@ export POST_RESIZE_TCL = $(DFU_FLOW)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(DFU_FLOW)/scripts/supply_connect.tcl
 
 # TIMING REPAIR
+# Port delays count from the mean clock arrival once the tree exists, so the stock repair right after
+# the tree is skipped, and the clock tree stage's own hook reads the SDC again before it repairs.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DFU_FLOW)/scripts/post_cts.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
