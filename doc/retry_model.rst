@@ -178,6 +178,24 @@ Test                            Case and expected outcome
                                 word is lost, repeated or reordered.
 ==============================  ================================================================
 
+The bench covers these cases as follows:
+
+- ``retry_with_input_pending``: a segment of the ``inject`` run, which counts
+  retries that find packets accepted in both the check and the flush cycle
+  and fails if there are none.
+- ``trap_with_s7_write``: younger writes one to three packets behind a
+  trapping add in the ``config`` run, read back after the resume.
+- ``permanent_fault_limit``: two ``inject`` segments at limit 1, with
+  ``ccount`` 15 and 2, each ending in a hard error after exactly one retry.
+- ``config_then_inexact_add`` and ``resume_then_add``: sections of the
+  ``config`` run.
+- ``credit_limit``: both ``backpressure`` runs fill all 128 credits and check
+  the ``iss_ready`` rule in every cycle.
+- ``ready_after_reset``: the ``reset`` run holds ``iss_valid`` high through
+  its resets.
+- ``completion_backpressure``: every run without steady traffic.
+- ``hard_error_valid_lost``: the checker proof in ``formal/``.
+
 Decisions where the specification is silent
 -------------------------------------------
 
