@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+# Each macro pin joins the nearest leaf net above the clock gates, a net that drives gates or free registers.
+# That puts the macros about a gate and its branch ahead of the registers, which is hold margin at their pins.
+set candidates {}
+set queue [list [$block findNet clk]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      set leaf 1
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend queue $output
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$leaf && $driver ne "NULL"} {
+    lappend candidates [list $net [$driver getAvgXY]]
+  }
+}
+foreach inst_name [lsort -unique [lmap entry $::dfu_macro_clock_pins {lindex $entry 0}]] {
+  set inst [$block findInst $inst_name]
+  lassign [[$inst findITerm rclk] getAvgXY] - pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach candidate $candidates {
+    lassign $candidate net location
+    lassign $location - x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+
+  # Those nets lie up to 50 um away, which gave 170 ps of slew at the far macros, so each macro gets a buffer
+  # of the tree's type beside its pins.
+  foreach name {wclk rclk} {
+    [$inst findITerm $name] connect $best
+  }
+  estimate_parasitics -placement
+  set side [expr {[$inst getOrient] eq "MY" || [$inst getOrient] eq "R180" ? 2.0 : -2.0}]
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net [$best getName] \
+    -load_pins [list $inst_name/wclk $inst_name/rclk] \
+    -location [list [expr {$pin_x / 1000.0 + $side}] [expr {$pin_y / 1000.0}]] \
+    -buffer_name clkbuf_macro_[regsub -all {[^A-Za-z0-9]} $inst_name _]
+  puts [format "macro clock %s from %s, %.1f um" $inst_name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port delays count from the mean clock arrival at the registers, which exists only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(DFU_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[info exists ::env(DFU_PRE_REPAIR_ODB)]} {
+  write_db $::env(DFU_PRE_REPAIR_ODB)
+}
+
+# TIMING REPAIR
+# The kit's HB delay cells are freed for hold, since one of them replaces several buffers.
+unset_dont_use [get_lib_cells HB*]
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,124 @@
+BE_WORK := $(abspath $(BUILD))/backend
+BE_FLOW_WORK := $(abspath $(BUILD))/flow
+BE_FLOW_RESULTS := $(BE_FLOW_WORK)/results/asap7/dfu/base
+BE_RESULTS := $(BE_WORK)/results/asap7/dfu/base
+BE_LOGS := $(BE_WORK)/logs/asap7/dfu/base
+BE_REPORTS := $(BE_WORK)/reports/asap7/dfu/base
+BE_STAMPS := $(BE_WORK)/stamps
+BE_CONFIG := $(abspath flow/backend.mk)
+VIEWS := $(abspath $(BUILD))/views
+KIT := $(FLOW_HOME)/platforms/asap7
+
+# The platform's *xp* pattern also bars the HB delay cells, which hold repair needs. The same cells are
+# barred here by name, HB aside.
+BE_XP_CELLS = $(filter-out HB%,$(shell awk '$$1 == "MACRO" && $$2 ~ /xp/ {print $$2}' \
+	$(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef | sed 's/_ASAP7_75t_L$$/_ASAP7*/'))
+BE_DONT_USE = *x1p*_ASAP7* $(BE_XP_CELLS) SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* DHL* DLL*
+
+BE_LOCK = mkdir -p $(BE_WORK) && flock $(BE_WORK)/.lock
+BE_ORFS = $(BE_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BE_CONFIG) WORK_HOME=$(BE_WORK) NUM_CORES=8 \
+	DONT_USE_CELLS='$(BE_DONT_USE)'
+
+# Open one corner a session, as sign-off does.
+BE_ORFS_CORNER = $(BE_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BE_CONFIG) WORK_HOME=$(BE_WORK) NUM_CORES=8 CORNERS=$(1) run
+
+BE_SETTINGS := flow/config.mk flow/backend.mk $(wildcard flow/constraints/*.sdc)
+
+.PHONY: cts grt route gds views clock-report clock-report-selftest macro-view signoff backend-seed FORCE
+
+# STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Each stamp holds a hash of its
+# inputs and is rewritten only when that hash changes.
+define stamp
+	@mkdir -p $(BE_STAMPS)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $(notdir $@) changed"; fi
+endef
+
+$(BE_STAMPS)/place.hash: FORCE | $(BE_FLOW_RESULTS)/3_place.odb
+	$(call stamp,$(addprefix $(BE_FLOW_RESULTS)/,3_place.odb 3_place.sdc 1_2_yosys.v))
+
+$(BE_STAMPS)/cts.hash: FORCE | $(BE_RESULTS)/3_place.odb
+	$(call stamp,$(BE_RESULTS)/3_place.odb $(BE_SETTINGS) flow/backend/pre_cts.tcl flow/backend/post_cts.tcl)
+
+$(BE_STAMPS)/grt.hash: FORCE | $(BE_RESULTS)/4_cts.odb
+	$(call stamp,$(BE_RESULTS)/4_cts.odb $(BE_SETTINGS) flow/backend/pre_grt.tcl)
+
+$(BE_STAMPS)/route.hash: FORCE | $(BE_RESULTS)/5_1_grt.odb
+	$(call stamp,$(BE_RESULTS)/5_1_grt.odb $(BE_SETTINGS))
+
+$(BE_STAMPS)/final.hash: FORCE | $(BE_RESULTS)/5_route.odb
+	$(call stamp,$(BE_RESULTS)/5_route.odb $(BE_SETTINGS) flow/scripts/layer_rc.tcl)
+
+# PLACED DATABASE
+# The back end works on its own copy of the placed design, so that it never writes the flow's folder.
+backend-seed: $(BE_RESULTS)/3_place.odb
+
+$(BE_RESULTS)/3_place.odb: $(BE_STAMPS)/place.hash
+	mkdir -p $(BE_WORK)
+	cp -a $(addprefix $(BE_FLOW_WORK)/,results logs reports objects floorplan) $(BE_WORK)/
+	touch $@
+
+# CLOCK TREE
+cts: $(BE_RESULTS)/4_cts.odb
+
+$(BE_RESULTS)/4_cts.odb: $(BE_STAMPS)/cts.hash
+	$(BE_ORFS) do-4_1_cts do-4_cts
+	cp $(BE_RESULTS)/4_1_cts.sdc $(BE_RESULTS)/4_cts.sdc 2>/dev/null || true
+
+# ROUTING
+grt: $(BE_RESULTS)/5_1_grt.odb
+
+$(BE_RESULTS)/5_1_grt.odb: $(BE_STAMPS)/grt.hash
+	$(BE_ORFS) do-5_1_grt
+
+route: $(BE_RESULTS)/5_route.odb
+
+$(BE_RESULTS)/5_route.odb: $(BE_STAMPS)/route.hash
+	$(BE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FILL, REPORT AND GDS
+gds: $(BE_RESULTS)/6_final.gds
+
+$(BE_RESULTS)/6_final.gds: $(BE_STAMPS)/final.hash $(VIEWS)/fakeregfile_128x64_nopower.lib
+	$(BE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# MACRO VIEW
+# The drop analysis takes each macro's power as the specification's estimate alone, so its Liberty view
+# carries timing only.
+macro-view: $(VIEWS)/fakeregfile_128x64_nopower.lib
+
+$(VIEWS)/fakeregfile_128x64_nopower.lib: scripts/macro_view.py
+	mkdir -p $(VIEWS)
+	$(PYTHON) scripts/macro_view.py $(KIT)/lib/NLDM/fakeregfile_128x64.lib $@
+
+# CLOCK REPORT
+# Skew and insertion at the registers and macros, and the slew at every pin of the tree, for each mode and
+# corner on the final layout.
+CLOCK_ODB ?= $(BE_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(BE_RESULTS)/6_final.spef
+CLOCK_OUT := $(BE_WORK)/clock
+
+clock-report:
+	mkdir -p $(CLOCK_OUT)
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+		$(call BE_ORFS_CORNER,$$corner) RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+			RUN_LOG_NAME_STEM=clock_$${mode}_$$corner DFU_CLOCK_MODE=$$mode DFU_CLOCK_ODB=$(CLOCK_ODB) \
+			DFU_CLOCK_SDC=$(abspath flow/constraints)/dfu_$$mode.sdc \
+			$(if $(wildcard $(CLOCK_SPEF)),DFU_CLOCK_SPEF=$(CLOCK_SPEF)) \
+			> $(CLOCK_OUT)/$${mode}_$$corner.log 2>&1 || failed=1; \
+		grep -E '^(CLOCK|CHECK)' $(CLOCK_OUT)/$${mode}_$$corner.log | grep -v ' branch ' ; \
+		grep -q "^CLOCK $$mode $$corner PASS" $(CLOCK_OUT)/$${mode}_$$corner.log || failed=1; \
+	done; done; test $$failed -eq 0
+
+# The report must fail on a clock slew limit that the tree cannot meet.
+clock-report-selftest:
+	mkdir -p $(CLOCK_OUT)/selftest
+	sed 's/^set_clock_uncertainty -hold.*/&\nset_max_transition -clock_path 5 [get_clocks clk]/' \
+		flow/constraints/dfu_func.sdc > $(CLOCK_OUT)/selftest/tight.sdc
+	! $(call BE_ORFS_CORNER,slow) RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_selftest \
+		DFU_CLOCK_MODE=func DFU_CLOCK_ODB=$(CLOCK_ODB) DFU_CLOCK_SDC=$(CLOCK_OUT)/selftest/tight.sdc \
+		> $(CLOCK_OUT)/selftest/tight.log 2>&1
+	grep -m1 'CHECK FAIL slow func: clock slew .* over the limit of 5 ps' $(CLOCK_OUT)/selftest/tight.log
