@@ -85,6 +85,25 @@ gds: $(BE_RESULTS)/6_final.gds
 $(BE_RESULTS)/6_final.gds: $(BE_STAMPS)/final.hash $(VIEWS)/fakeregfile_128x64_nopower.lib
 	$(BE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# HAND-OFF VIEWS
+# Liberty at each corner from a session with that corner alone, and from an SDC without set_driving_cell,
+# whose driver the model would otherwise count into every input arc.
+views: $(BE_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' flow/constraints/dfu_func.sdc > $(VIEWS)/dfu_func_undriven.sdc
+	grep -v '^set_driving_cell' flow/constraints/dfu_shift.sdc > $(VIEWS)/dfu_shift_undriven.sdc
+	for view in slow:func fast:func slow:shift; do \
+		$(call BE_ORFS_CORNER,$${view%:*}) RUN_SCRIPT=$(abspath flow/backend/write_views.tcl) \
+			RUN_LOG_NAME_STEM=views_$${view%:*}_$${view#*:} DFU_VIEWS=$(VIEWS) DFU_VIEWS_MODE=$${view#*:} \
+			DFU_VIEWS_ODB=$(BE_RESULTS)/6_final.odb DFU_VIEWS_SPEF=$(BE_RESULTS)/6_final.spef \
+			DFU_VIEWS_SDC=$(VIEWS)/dfu_$${view#*:}_undriven.sdc > $(VIEWS)/views_$${view%:*}_$${view#*:}.log 2>&1 \
+			|| { tail -20 $(VIEWS)/views_$${view%:*}_$${view#*:}.log; exit 1; }; \
+	done
+	cp $(BE_RESULTS)/6_final.gds $(VIEWS)/dfu.gds
+	cp $(BE_RESULTS)/6_final.spef $(VIEWS)/dfu.spef
+	rm $(VIEWS)/dfu_func_undriven.sdc $(VIEWS)/dfu_shift_undriven.sdc
+	ls -l $(addprefix $(VIEWS)/,dfu.gds dfu.lef dfu_slow.lib dfu_fast.lib dfu.v dfu.spef dfu_func.sdc dfu_shift.sdc)
+
 # MACRO VIEW
 # The drop analysis takes each macro's power as the specification's estimate alone, so its Liberty view
 # carries timing only.
@@ -122,3 +141,29 @@ clock-report-selftest:
 		DFU_CLOCK_MODE=func DFU_CLOCK_ODB=$(CLOCK_ODB) DFU_CLOCK_SDC=$(CLOCK_OUT)/selftest/tight.sdc \
 		> $(CLOCK_OUT)/selftest/tight.log 2>&1
 	grep -m1 'CHECK FAIL slow func: clock slew .* over the limit of 5 ps' $(CLOCK_OUT)/selftest/tight.log
+
+# WHOLE SIGN-OFF
+# From a clean checkout: synthesis to GDS, the views, then the sign-off command and the project's own checks
+# on the final layout. Every step runs, and the target fails if any of them did.
+SIGNOFF_OUT := $(abspath $(BUILD))/signoff_full
+SIGNOFF_OWN_ODB := copies gating vt
+SIGNOFF_OWN_NETLIST := fourstate-netlist scan-shift power-ratios
+
+signoff: views
+	@failed=""; \
+	signoff run signoff/dfu.toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed signoff"; \
+	tail -3 $(SIGNOFF_OUT).log; \
+	for check in $(SIGNOFF_OWN_ODB); do \
+		$(MAKE) --no-print-directory $$check NETLIST=$(BE_RESULTS)/6_final.odb > $(SIGNOFF_OUT)_$$check.log 2>&1 \
+			&& echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
+	done; \
+	for check in $(SIGNOFF_OWN_NETLIST); do \
+		$(MAKE) --no-print-directory $$check NETLIST=$(BE_RESULTS)/6_final.v ODB=$(BE_RESULTS)/6_final.odb \
+			> $(SIGNOFF_OUT)_$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
+	done; \
+	$(MAKE) --no-print-directory clock-report > $(SIGNOFF_OUT)_clock.log 2>&1 \
+		&& echo "PASS clock-report" || { echo "FAIL clock-report"; failed="$$failed clock-report"; }; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(BE_RESULTS)/6_final.odb FLOORPLAN_CONFIG=flow/backend.mk \
+		> $(SIGNOFF_OUT)_floorplan.log 2>&1 \
+		&& echo "PASS check-floorplan" || { echo "FAIL check-floorplan"; failed="$$failed check-floorplan"; }; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }

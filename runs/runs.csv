@@ -3,3 +3,5 @@ pdn_plan_grid,2026-12-24,a5ffdd7,power grid (failed),,,,,,,
 place_first,2026-12-24,a5ffdd7,detailed placement,118.5,0.0,-11.8,0.33% of tiles,not routed,6774.4,51420
 cts_hold,2026-12-24,9322f89,clock tree (failed: RSZ-0060),,,-15.9,,not routed,,
 cts_hold,2026-12-24,9322f89,clock tree (run 4),15.8,0.0,13.1,,not routed,7585.5,57660
+grt_layers,2026-12-24,bb2d00f,global route (stock 0.25),,,,0,not routed,,
+grt_layers,2026-12-24,bb2d00f,global route (0.65/0.45/0.15),0.5,0.0,,0,not routed,,

@@ -3,9 +3,17 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/dfu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dfu/base/6_final.odb"
-gds = "build/flow/results/asap7/dfu/base/6_final.gds"
+synth = "build/backend/results/asap7/dfu/base/1_2_yosys.v"
+odb = "build/backend/results/asap7/dfu/base/6_final.odb"
+gds = "build/backend/results/asap7/dfu/base/6_final.gds"
+
+# Each rail is fed as from C4 bumps, 50 um apart in rows 50 um apart, the two rails' bumps alternating
+# every 25 um along a row; each point lies on the M9 strap nearest its bump.
+[power]
+sources.VDD = [["M9", 30.08, 25.0], ["M9", 73.28, 25.0], ["M9", 127.28, 25.0],
+               ["M9", 30.08, 75.0], ["M9", 73.28, 75.0], ["M9", 127.28, 75.0]]
+sources.VSS = [["M9", 3.08, 25.0], ["M9", 46.28, 25.0], ["M9", 100.28, 25.0], ["M9", 143.48, 25.0],
+               ["M9", 3.08, 75.0], ["M9", 46.28, 75.0], ["M9", 100.28, 75.0], ["M9", 143.48, 75.0]]
 
 [[mode]]
 name = "func"
