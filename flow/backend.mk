@@ -1,5 +1,8 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
+# The typical corner serves only reports, for the clock-pin slew that sign-off reads there.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(DFU_FLOW)/backend/pre_cts.tcl
 export POST_CTS_TCL = $(DFU_FLOW)/backend/post_cts.tcl

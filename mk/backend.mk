@@ -122,7 +122,7 @@ CLOCK_OUT := $(BE_WORK)/clock
 
 clock-report:
 	mkdir -p $(CLOCK_OUT)
-	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	@failed=0; for mode in func shift; do for corner in slow fast typical; do \
 		$(call BE_ORFS_CORNER,$$corner) RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
 			RUN_LOG_NAME_STEM=clock_$${mode}_$$corner DFU_CLOCK_MODE=$$mode DFU_CLOCK_ODB=$(CLOCK_ODB) \
 			DFU_CLOCK_SDC=$(abspath flow/constraints)/dfu_$$mode.sdc \

@@ -62,22 +62,27 @@ Results
 Repair after the tree, both corners in one session, 15 ps hold margin.
 Skew is at the register clock pins, placement parasitics.
 
-==============================  ==========  ==========  ==========
-Figure                          trial       run 2       run 3
-==============================  ==========  ==========  ==========
-hold endpoints before repair    6,163       5,050       5,219
-hold buffers inserted           10,924      3,445       1,211
-repair result                   RSZ-0060    met         met
-setup violations after repair   5           0           0
-skew fast / slow (ps)           not read    70 / 107    60 / 101
-worst tree slew (ps)            not read    208         186
-==============================  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+Figure                          trial       run 2       run 3       run 4
+==============================  ==========  ==========  ==========  ==========
+hold endpoints before repair    6,163       5,050       5,219       5,110
+hold buffers inserted           10,924      3,445       1,211       1,477
+repair result                   RSZ-0060    met         met         met
+setup violations after repair   5           0           0           0
+skew fast / slow (ps)           not read    70 / 107    60 / 101    57 / 89
+insertion mean, slow (ps)       not read    298         297         295
+worst tree slew, slow (ps)      not read    208         186         99
+macros from the mean, slow      not read    -154..+25   -30..+25    -41..+1
+==============================  ==========  ==========  ==========  ==========
 
 Run 2 hung the macros on nets chosen by their cell origin, so one macro sat
 62 um from its driver with 208 ps of slew and 154 ps ahead of the mean.
 Run 3 clustered the gates within 20 um and chose nets by pin position; its
 worst slew, 186 ps at the result macro's clock pin, led to the buffer beside
-each macro in the next run. The tree builder moves each clock gate to the
+each macro in run 4, which we kept. Run 4 timed at +15.8 ps of setup at the
+slow corner and +13.1 ps of hold at the fast one after repair, with 57,660
+cells (7,586 um2). At the typical corner its worst register clock-pin slew
+was 52.6 ps. The tree builder moves each clock gate to the
 root of its own branch, so a move of our own before the tree changed
 nothing and was dropped.
 

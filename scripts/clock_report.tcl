@@ -212,6 +212,16 @@ foreach name [lsort -unique $tree_pins] {
     }
   }
 }
+set sink_slew 0.0
+set sink_worst ""
+foreach sink $sinks {
+  set slew [get_property [get_pins [lindex $sink 0]] slew_max]
+  if {$slew ne "" && $slew > $sink_slew} {
+    set sink_slew $slew
+    set sink_worst [lindex $sink 0]
+  }
+}
+puts [format "CLOCK %s %s clock_pin_slew_max_ps %.1f at %s" $mode $corner $sink_slew $sink_worst]
 puts [format "CLOCK %s %s tree_pins %d slew_max_ps %.1f at %s limit_ps %s over %d" \
   $mode $corner [llength [lsort -unique $tree_pins]] $worst_slew $worst_pin \
   [expr {$limit eq "" ? "none" : $limit}] $over]
