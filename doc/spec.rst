@@ -215,3 +215,65 @@ bits 95:64) in the low 32 bits of the second. Each macro is reached only
 through ``dfu_sram_128x64``. The macro reads on the rising edge with ``ren``
 high and holds its output while ``ren`` is low. A read of the entry being
 written in the same cycle returns X and never happens by design.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. The outline is made
+from the synthesized netlist by ``flow/scripts/floorplan.py``:
+
+- Standard-cell area counts every flip-flop at the size of its scan twin
+  (SDFHx1, since the scan swap comes after the floorplan) and leaves out
+  taps: 6,890 um2 for 6,245 flip-flops and the rest of the logic.
+- The four macros add 1,124 um2.
+- At 52% utilization the core is (6,890 + 1,124) / 0.52 = 15,411 um2, cut at
+  1.4 to 1 into whole rows: 147.10 by 104.76 um, which gives 52.0%. The die
+  adds four rows of margin on each side, 149.26 by 106.92 um.
+
+Placement of the macros and pins:
+
+- The issue queue macros sit in the north-west and south-west corners with
+  their pins facing east, and the completion buffer macros in the north-east
+  and south-east corners with their pins facing west. The script tells the
+  macros apart by tracing the ports to the nearest macro through the netlist.
+  The southern macro of each pair mirrors its northern twin.
+- A soft blockage at 50% density, 3 um deep, lies in front of each macro's
+  pins, to leave routing room for its 143 inputs and 64 outputs.
+- Issue pins are on the west edge between the queue macros, completion and
+  RAS pins on the east edge between the completion macros, on M4 and M6.
+- Each ``ldb_in_data`` bit on the north edge has its ``ldb_out_data`` bit at
+  the same x on the south edge, on M5 and M7, spread over the middle of the
+  width. ``clk``, ``rst_n`` and the scan pins sit at the centre of the south
+  edge.
+- The placer puts datapath copy A in the north half and copy B in the south
+  half, the FPR file and the checker between them, the issue logic at the west
+  and the completion logic at the east.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows. M5 and M6 stripes run at a 5.4 um pitch.
+M8 and M9 straps, 1.6 um wide at a 10.8 um pitch, carry the supply pins on
+M9. M6 and M8 both run east to west on this kit, so vertical M7 straps,
+0.544 um wide at 10.8 um, join them (runs/pdn_plan_grid.rst). The M6 to M7
+and M8 to M9 via arrays use cut pitches of 0.078 and 0.114 um, which the rule
+deck needs. The macros' supply pins are M4 bars, joined to the M5 stripes
+that cross them. No signal is routed above M7.
+
+For the drop analysis each rail is fed at points on M9 on a 50 um pitch, as
+from the core's bumps. The register-file macros count at 3 mW each, through a
+Liberty view of the macro with the kit's timing arcs and no internal or
+leakage power (design review DR-8), made at build time by
+``scripts/macro_view.py``.
+
+Clock tree
+----------
+
+The tree is built on M5 wires with BUFx12f buffers. Clock gates are
+clustered within 20 um of their registers. The macros' clock pins are taken
+off the clock net before the tree is built and hung afterwards on the nearest
+branch that drives gates or free registers, each through its own buffer
+beside its pins, so that the macros are clocked with the registers rather
+than on a tree of their own. The constraints are read again after the tree,
+so that port budgets count from the mean clock arrival at the registers.
+runs/cts_hold.rst gives the figures.
