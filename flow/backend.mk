@@ -16,3 +16,4 @@ export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DFU_FLOW)/backend/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DFU_FLOW)/scripts/supply_connect.tcl

@@ -137,9 +137,9 @@ clock-report-selftest:
 	mkdir -p $(CLOCK_OUT)/selftest
 	sed 's/^set_clock_uncertainty -hold.*/&\nset_max_transition -clock_path 5 [get_clocks clk]/' \
 		flow/constraints/dfu_func.sdc > $(CLOCK_OUT)/selftest/tight.sdc
-	! $(call BE_ORFS_CORNER,slow) RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_selftest \
+	if $(call BE_ORFS_CORNER,slow) RUN_SCRIPT=$(abspath scripts/clock_report.tcl) RUN_LOG_NAME_STEM=clock_selftest \
 		DFU_CLOCK_MODE=func DFU_CLOCK_ODB=$(CLOCK_ODB) DFU_CLOCK_SDC=$(CLOCK_OUT)/selftest/tight.sdc \
-		> $(CLOCK_OUT)/selftest/tight.log 2>&1
+		> $(CLOCK_OUT)/selftest/tight.log 2>&1; then echo "clock report passed a 5 ps clock slew limit"; exit 1; fi
 	grep -m1 'CHECK FAIL slow func: clock slew .* over the limit of 5 ps' $(CLOCK_OUT)/selftest/tight.log
 
 # WHOLE SIGN-OFF

@@ -73,3 +73,6 @@ unset_dont_use [get_lib_cells HB*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Hold buffers and the macro clock buffers join the supplies.
+global_connect
