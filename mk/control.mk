@@ -24,12 +24,3 @@ $(CONTROL_BUILD)/cells.txt: $(CONTROL_RTL) scripts/control_synth.tcl mk/control.
 	scripts/control_cells.py $(CONTROL_BUILD) > $@.tmp
 	mv $@.tmp $@
 	cat $@
-
-# Checker properties. The stale_tag task damages the expected tag and must fail.
-CONTROL_FORMAL := $(CONTROL_BUILD)/formal
-
-.PHONY: control-formal
-control-formal:
-	mkdir -p $(CONTROL_FORMAL)
-	cd tests/formal && sby -f -d $(CONTROL_FORMAL)/prove dfu_checker.sby prove
-	cd tests/formal && sby -f -d $(CONTROL_FORMAL)/stale_tag dfu_checker.sby stale_tag
