@@ -9,7 +9,11 @@ read_db $::env(DFU_VIEWS_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(DFU_VIEWS_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(DFU_VIEWS_SPEF)
+if {[info exists ::env(DFU_VIEWS_SPEF)]} {
+  read_spef $::env(DFU_VIEWS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_sdc -no_timestamp $views/dfu_$mode.sdc
 
 if {$mode eq "func"} {
