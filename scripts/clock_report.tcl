@@ -7,6 +7,18 @@ set mode $::env(DFU_CLOCK_MODE)
 set sdc $::env(DFU_CLOCK_SDC)
 read_db $::env(DFU_CLOCK_ODB)
 read_sdc $sdc
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in scan shift the gated
+# registers would have no arrival. The case value moves from the port to the flops' SE pins, and the gates
+# then pass the clock as they do on silicon.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  foreach pin [get_pins -hierarchical */SE] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set_case_analysis 1 $pin
+    }
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DFU_CLOCK_SPEF]} {
@@ -81,7 +93,7 @@ foreach sink $sinks {
   lassign $sink name group is_macro
   set pin [get_pins $name]
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq ""} {
+  if {$arrival eq "" || $arrival < -1e6} {
     fail "$corner $mode: no clock arrival at $name"
     continue
   }
