@@ -1,6 +1,7 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-pdn_plan_grid,2026-12-24,a5ffdd7,power grid (failed),,,,,,,
+power_grid,2026-12-24,9322f89,power grid (PDN-0179 as planned; upper-layer DRC on the grid),,,,,V7.M8.AUX.2 only (per via master),,
 place_first,2026-12-24,a5ffdd7,detailed placement,118.5,0.0,-11.8,0.33% of tiles,not routed,6774.4,51420
+place_grid,2026-12-24,9322f89,detailed placement,134.8,0.0,-11.8,0.29% of tiles,not routed,6773.4,51408
 cts_hold,2026-12-24,9322f89,clock tree (failed: RSZ-0060),,,-15.9,,not routed,,
 cts_hold,2026-12-24,9322f89,clock tree (run 4),15.8,0.0,13.1,,not routed,7585.5,57660
 grt_layers,2026-12-24,bb2d00f,global route (stock 0.25),,,,0,not routed,,
