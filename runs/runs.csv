@@ -1,5 +1,5 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
-power_grid,2026-12-24,9322f89,power grid (PDN-0179 as planned; upper-layer DRC on the grid),,,,,V7.M8.AUX.2 only (per via master),,
+pdn_plan_grid,2026-12-24,9322f89,power grid (PDN-0179 as planned; upper-layer DRC on the grid),,,,,V7.M8.AUX.2 only (per via master),,
 place_first,2026-12-24,a5ffdd7,detailed placement,118.5,0.0,-11.8,0.33% of tiles,not routed,6774.4,51420
 place_grid,2026-12-24,9322f89,detailed placement,134.8,0.0,-11.8,0.29% of tiles,not routed,6773.4,51408
 cts_hold,2026-12-24,9322f89,clock tree (failed: RSZ-0060),,,-15.9,,not routed,,
