@@ -245,9 +245,11 @@ Placement of the macros and pins:
   the same x on the south edge, on M5 and M7, spread over the middle of the
   width. ``clk``, ``rst_n`` and the scan pins sit at the centre of the south
   edge.
-- The placer puts datapath copy A in the north half and copy B in the south
-  half, the FPR file and the checker between them, the issue logic at the west
-  and the completion logic at the east.
+- The placer puts one datapath copy in each half (copy B north and copy A
+  south in the current placement), the FPR file and the checker between them,
+  the issue logic at the west and the completion logic at the east. The
+  load-data registers settle against the north pins, since their paths to the
+  south pins have the slack.
 
 Power grid
 ----------
@@ -255,9 +257,9 @@ Power grid
 M1 and M2 rails follow the rows. M5 and M6 stripes run at a 5.4 um pitch.
 M8 and M9 straps, 1.6 um wide at a 10.8 um pitch, carry the supply pins on
 M9. M6 and M8 both run east to west on this kit, so vertical M7 straps,
-0.544 um wide at 10.8 um, join them (runs/pdn_plan_grid.rst). The M6 to M7
-and M8 to M9 via arrays use cut pitches of 0.078 and 0.114 um, which the rule
-deck needs. The macros' supply pins are M4 bars, joined to the M5 stripes
+0.288 um wide at 10.8 um, join them (runs/pdn_plan_grid.rst). The M6 to M7
+connection uses the kit's wide via, and the M8 to M9 via array a cut pitch of
+0.114 um, which the rule deck needs. The macros' supply pins are M4 bars, joined to the M5 stripes
 that cross them. No signal is routed above M7.
 
 For the drop analysis each rail is fed at points on M9 on a 50 um pitch, as

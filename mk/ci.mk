@@ -30,7 +30,7 @@ ci:
 ci-function:
 	$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(CI_WORK)/signoff
 
-ci-early: $(CI_PLACED)
+ci-early: $(CI_PLACED) macro-view
 	$(CI_SIGNOFF) --early $< --out $(CI_WORK)/early > $(CI_WORK)/early.log 2>&1 \
 		|| { cat $(CI_WORK)/early.log; echo "FAIL signoff --early"; exit 1; }
 	@tail -5 $(CI_WORK)/early.log

@@ -8,7 +8,7 @@ restores the register file from its checkpoint and replays from the issue
 queue. The block is one flat hard macro, `dfu`, on ASAP7 at 800 MHz, with about
 51,000 placed standard cells and four register-file macros.
 
-![Placed dfu: datapath copy A (blue, north), copy B (red, south), FPR file and checker (green), issue (grey, west), completion (orange, east), register-file macros (dark grey, corners)](doc/images/placed.png)
+![Placed dfu: datapath copy B (blue, north), copy A (red, south), FPR file (light green), issue (dark green, west), completion (orange, east), checker (purple), load-data stage (yellow, north edge), register-file macros (dark grey, corners)](doc/images/placed.png)
 
 **Status: not signed off.** The RTL, its testbench, the constraints and the flow
 through placement are in place (see the table). The back end (clock tree,
