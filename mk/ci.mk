@@ -33,7 +33,7 @@ ci-function:
 ci-early: $(CI_PLACED) macro-view
 	$(CI_SIGNOFF) --early $< --out $(CI_WORK)/early > $(CI_WORK)/early.log 2>&1 \
 		|| { cat $(CI_WORK)/early.log; echo "FAIL signoff --early"; exit 1; }
-	@tail -5 $(CI_WORK)/early.log
+	@tail -n 5 $(CI_WORK)/early.log
 	@echo "PASS signoff --early on the globally placed database"
 
 # Own checks that need nothing past global placement: four-state reset on the RTL,
@@ -47,5 +47,5 @@ ci-own: $(CI_PLACED)
 		|| { cat $(CI_WORK)/gating.log; echo "FAIL gating"; exit 1; }
 	$(MAKE) --no-print-directory vt NETLIST=$< > $(CI_WORK)/vt.log 2>&1 \
 		|| { cat $(CI_WORK)/vt.log; echo "FAIL vt"; exit 1; }
-	@tail -2 $(CI_WORK)/fourstate.log $(CI_WORK)/copies.log $(CI_WORK)/gating.log $(CI_WORK)/vt.log
+	@tail -n 2 $(CI_WORK)/fourstate.log $(CI_WORK)/copies.log $(CI_WORK)/gating.log $(CI_WORK)/vt.log
 	@echo "PASS own checks: fourstate, copies, gating, vt"
