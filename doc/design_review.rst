@@ -111,16 +111,19 @@ Second round
        register, and one upset then corrupts both checked words alike while
        every planned check passes.
      - high
-     - Both copies are kept as separate hierarchy through synthesis, and the
-       floorplan check counts both copies' registers in the placed netlist.
-     - the floorplan check in CI
+     - Both copies are kept as separate hierarchy through synthesis, and a
+       netlist check counts both copies' registers.
+     - ``make copies`` in CI (1,594 registers in each copy of the placed
+       netlist), upset test (``make upset``, single-register faults inside
+       each copy, on the RTL)
    * - DR-12
      - The checked word holds no valid bit, so a packet lost in one copy is
        never compared and the next packet commits in its place.
      - high
      - Each copy has its own valid bits and multiplier sequencing, and a valid
        in only one copy at S8 is a mismatch.
-     - bench ``inject``
+     - upset test (valid bits cleared and the iteration counter bumped in
+       each copy), checker proof in ``formal/``
    * - DR-13
      - The effect of a trap on the destination FPR and on younger packets was
        not defined.
