@@ -2,10 +2,13 @@ include = "signoff/dfu.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/backend/results/asap7/dfu/base"
+
 [files]
-synth = "build/backend/results/asap7/dfu/base/1_2_yosys.v"
-odb = "build/backend/results/asap7/dfu/base/6_final.odb"
-gds = "build/backend/results/asap7/dfu/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Each rail is fed as from C4 bumps, 50 um apart in rows 50 um apart, the two rails' bumps alternating
 # every 25 um along a row; each point lies on the M9 strap nearest its bump.
