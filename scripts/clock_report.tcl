@@ -26,6 +26,7 @@ if {[env_var_exists_and_non_empty DFU_CLOCK_SPEF]} {
 } else {
   estimate_parasitics -placement
 }
+report_worst_slack -max
 set block [ord::get_db_block]
 set failures 0
 
