@@ -15,5 +15,9 @@ export DFU_PRE_REPAIR_ODB = $(RESULTS_DIR)/4_1_pre_repair.odb
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
+# Repaired on global-route estimates, 17 pins reached up to 360 ps of slew at the slow corner once
+# extracted, against the library's 320 ps, so repair aims 20% inside the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(DFU_FLOW)/backend/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DFU_FLOW)/scripts/supply_connect.tcl

@@ -14,6 +14,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SCAN OUTPUT BUFFERS
+# Each chain's last flop also drives logic, so its scan_out port had no buffer of its own. A buffer beside
+# the port now drives it alone.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set chain_net [$bterm getNet]
+  set port_net [odb::dbNet_create $block ${name}port]
+  set buffer [odb::dbInst_create $block $buffer_master scan_output_$name]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  $bterm disconnect
+  $bterm connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {max([$box yMin], 2000)}]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 # CLOCK WIRES
 # The tree is estimated and routed on M5 and above, whose resistance is under half the platform's clock figure.
 set_wire_rc -clock -layer M5
