@@ -6,3 +6,4 @@ cts_hold,2026-12-24,9322f89,clock tree (failed: RSZ-0060),,,-15.9,,not routed,,
 cts_hold,2026-12-24,9322f89,clock tree (run 4),15.8,0.0,13.1,,not routed,7585.5,57660
 grt_layers,2026-12-24,bb2d00f,global route (stock 0.25),,,,0,not routed,,
 grt_layers,2026-12-24,bb2d00f,global route (0.65/0.45/0.15),0.5,0.0,,0,not routed,,
+route_first,2026-12-24,4950bb3,detailed route and GDS (sign-off: electrical fails),7.6,0.0,5.7,0,0,7604.7,58016
