@@ -158,7 +158,7 @@ signoff: views
 			&& echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
 	done; \
 	for check in $(SIGNOFF_OWN_NETLIST); do \
-		$(MAKE) --no-print-directory $$check NETLIST=$(BE_RESULTS)/6_final.v ODB=$(BE_RESULTS)/6_final.odb \
+		$(MAKE) --no-print-directory $$check NETLIST=$(BE_RESULTS)/6_final.v ODB=$(BE_RESULTS)/6_final.odb NETLIST_DERIVE=1 \
 			> $(SIGNOFF_OUT)_$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
 	done; \
 	$(MAKE) --no-print-directory clock-report > $(SIGNOFF_OUT)_clock.log 2>&1 \
