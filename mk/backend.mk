@@ -163,7 +163,7 @@ signoff: views
 	done; \
 	$(MAKE) --no-print-directory clock-report > $(SIGNOFF_OUT)_clock.log 2>&1 \
 		&& echo "PASS clock-report" || { echo "FAIL clock-report"; failed="$$failed clock-report"; }; \
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(BE_RESULTS)/6_final.odb FLOORPLAN_CONFIG=flow/backend.mk \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(BE_RESULTS)/6_final.odb FLOORPLAN_CONFIG=flow/config.mk \
 		> $(SIGNOFF_OUT)_floorplan.log 2>&1 \
 		&& echo "PASS check-floorplan" || { echo "FAIL check-floorplan"; failed="$$failed check-floorplan"; }; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
