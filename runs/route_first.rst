@@ -70,3 +70,16 @@ Both fixes ran through the tree and global route on the placement with the
 corrected M7 straps (no overflow, +1.3 ps of setup at global route); that
 database was still being routed when this was written, so the fixes are
 not yet judged by sign-off.
+
+A scripted ECO on a copy of this database (scan output buffers by odb,
+repair_design 20% inside the limits, incremental global and detailed route)
+was tried and stopped in detailed routing with ``DRT-1231`` (a pin without an
+access point), the trap that the kit's notes describe for ECO routing. It was
+not kept: the same two fixes now stand in the flow before the clock tree,
+which removes the need for the ECO once the back end is rerun.
+
+The project's own checks on this database: scan shift passes on all 16
+chains (390 to 391 flops each); gating 99.15% of flops behind a gate; SLVT
+16.25% of 58,016 cells; both copies hold 1,594 registers; power ratios give
+idle 8.2% and quarter load 40.7% of full load, a miss listed in
+signoff/pending.
