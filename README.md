@@ -10,10 +10,12 @@ queue. The block is one flat hard macro, `dfu`, on ASAP7 at 800 MHz, with about
 
 ![Placed dfu: datapath copy B (blue, north), copy A (red, south), FPR file (light green), issue (dark green, west), completion (orange, east), checker (purple), load-data stage (yellow, north edge), register-file macros (dark grey, corners)](doc/images/placed.png)
 
-**Status: not signed off.** The RTL, its testbench, the constraints and the flow
-through placement are in place (see the table). The back end (clock tree,
-routing, GDS) and the whole sign-off run are open; signoff/pending lists every
-open item with its figure.
+**Status: not signed off.** The whole sign-off run on the first routed
+database (runs/route_first.rst, commit 4950bb3) passed 27 checks and failed
+two: electrical (17 slew pins, scan_out port buffers) and record. Both
+electrical fixes are in the flow but not yet routed. The quarter-load power
+ratio (40.7%) misses its 40% target. signoff/pending lists every open item
+with its figure. RTL freeze is not declared yet.
 
 ## Targets and results
 
@@ -29,9 +31,11 @@ open item with its figure.
 | Utilization at floorplan | 52% | 52.0% | runs/place_first.rst, a5ffdd7 |
 | SLVT share | at most 25% of cells | 17.9% | runs/place_first.rst, a5ffdd7 |
 | Flops behind clock gates | at least 90% | 99.1% (synthesized netlist) | `make gating`, 9322f89 |
-| Setup and hold at SS and FF, routed | met in both modes | open | signoff/pending |
-| Static IR drop | 3% per rail | open | signoff/pending |
-| Power ratios | idle 15%, quarter load 40% of full | open | signoff/pending |
+| Setup and hold at SS and FF, routed | met in both modes | setup +7.6 ps, hold +5.7 ps | runs/route_first.rst, 4950bb3 |
+| Static IR drop | 3% per rail | 1.90% | runs/route_first.rst, 4950bb3 |
+| DRC, LVS, routing | clean | pass | runs/route_first.rst, 4950bb3 |
+| Slew, port buffers | Liberty limits, a buffer at each port | 17 pins over, 16 scan_out ports unbuffered | signoff/pending |
+| Power ratios | idle 15%, quarter load 40% of full | idle 8.2%, quarter 40.7% (miss) | runs/route_first.rst, 4950bb3 |
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
