@@ -7,3 +7,4 @@ cts_hold,2026-12-24,9322f89,clock tree (run 4),15.8,0.0,13.1,,not routed,7585.5,
 grt_layers,2026-12-24,bb2d00f,global route (stock 0.25),,,,0,not routed,,
 grt_layers,2026-12-24,bb2d00f,global route (0.65/0.45/0.15),0.5,0.0,,0,not routed,,
 route_first,2026-12-24,4950bb3,detailed route and GDS (sign-off: electrical fails),7.6,0.0,5.7,0,0,7604.7,58016
+route_second,2026-12-24,fb15b85,detailed route and GDS (sign-off passes),15.0,0.0,7.2,0,0,7584.5,57772
