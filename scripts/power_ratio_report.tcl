@@ -102,6 +102,40 @@ if {$stage_cells == 0} {
   exit 1
 }
 
+# The tree builder names the buffers below the stage's own clock gates after the clock, not the stage, so
+# they are found from each gate's output. Every load of such a net is the stage's.
+set stage_clock_buffers 0
+set queue {}
+foreach name [dict keys $excluded] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend queue [[$inst findITerm GCLK] getNet]
+  }
+}
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_repeater $inst] && ![dict exists $excluded [$inst getName]]} {
+      dict set excluded [$inst getName] stage
+      incr stage_clock_buffers
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+}
+if {$stage_clock_buffers == 0 && [llength [get_cells -quiet clkbuf_*]] > 0} {
+  puts "power report: FAIL the tree is built, but no clock buffer lies below the load-data stage's gates in $design"
+  exit 1
+}
+
 # SUMS
 set scene [sta::cmd_scene]
 array set sum {counted 0 stage 0 port 0 macro 0}
