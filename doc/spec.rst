@@ -279,3 +279,16 @@ beside its pins, so that the macros are clocked with the registers rather
 than on a tree of their own. The constraints are read again after the tree,
 so that port budgets count from the mean clock arrival at the registers.
 runs/cts_hold.rst gives the figures.
+
+Leakage recovery
+----------------
+
+Most workloads leave the unit idle, so its fixed power decides the ratio at
+a quarter of full load. After routing, every SLVT logic cell off the clock
+network whose setup slack at SS exceeds a threshold becomes its LVT twin,
+in rounds at 300, 150, 80 and 40 ps. The twins share footprint and pins, so
+no wire moves. Within a round all slacks are read before any swap, and cells
+of the round that end within 10 ps of the starting worst slack are swapped
+back. Hold only gains, because the clock network keeps its cells. The stage
+is an ECO on the routed database (``make leakage``), and the views and
+sign-off read its result (runs/leakage_recovery.rst).

@@ -26,7 +26,7 @@ BE_ORFS_CORNER = $(BE_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefil
 
 BE_SETTINGS := flow/config.mk flow/backend.mk $(wildcard flow/constraints/*.sdc)
 
-.PHONY: cts grt route gds views clock-report clock-report-selftest macro-view signoff backend-seed FORCE
+.PHONY: cts grt route gds leakage final-image views clock-report clock-report-selftest macro-view signoff backend-seed FORCE
 
 # STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds a hash of its
@@ -85,24 +85,55 @@ gds: $(BE_RESULTS)/6_final.gds
 $(BE_RESULTS)/6_final.gds: $(BE_STAMPS)/final.hash $(VIEWS)/fakeregfile_128x64_nopower.lib
 	$(BE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# LEAKAGE RECOVERY
+# An ECO on the routed database: SLVT logic cells with setup slack to spare become their LVT twins, which
+# share footprint and pins, so no wire moves. The result is a variant of its own, with its own final report
+# and GDS, and every later step reads it.
+BE_ECO_VARIANT := leakage
+BE_FINAL := $(BE_WORK)/results/asap7/dfu/$(BE_ECO_VARIANT)
+
+leakage: $(BE_FINAL)/6_final.gds
+
+$(BE_STAMPS)/leakage.hash: FORCE | $(BE_RESULTS)/6_final.gds
+	$(call stamp,$(addprefix $(BE_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef) flow/backend/leakage_recovery.tcl)
+
+$(BE_FINAL)/6_final.gds: $(BE_STAMPS)/leakage.hash
+	mkdir -p $(BE_FINAL)
+	rm -f $(BE_FINAL)/6_1_fill.odb
+	$(BE_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BE_CONFIG) WORK_HOME=$(BE_WORK) \
+		NUM_CORES=8 CORNERS='slow fast' RUN_SCRIPT=$(abspath flow/backend/leakage_recovery.tcl) \
+		RUN_LOG_NAME_STEM=leakage_recovery DFU_ECO_ODB=$(BE_RESULTS)/6_final.odb DFU_ECO_SDC=$(BE_RESULTS)/6_final.sdc \
+		DFU_ECO_SPEF=$(BE_RESULTS)/6_final.spef DFU_ECO_OUT=$(BE_FINAL)/6_1_fill.odb run > $(BE_WORK)/leakage_recovery.log 2>&1 \
+		|| { tail -20 $(BE_WORK)/leakage_recovery.log; exit 1; }
+	@grep '^leakage recovery:' $(BE_WORK)/leakage_recovery.log
+	@test -s $(BE_FINAL)/6_1_fill.odb || { echo "leakage recovery wrote no database"; exit 1; }
+	cp $(BE_RESULTS)/6_final.sdc $(BE_FINAL)/5_route.sdc
+	cp $(BE_RESULTS)/6_final.sdc $(BE_FINAL)/6_1_fill.sdc
+	$(BE_ORFS) FLOW_VARIANT=$(BE_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+
 # HAND-OFF VIEWS
 # Liberty at each corner from a session with that corner alone, and from an SDC without set_driving_cell,
 # whose driver the model would otherwise count into every input arc.
-views: $(BE_RESULTS)/6_final.gds
+views: $(BE_FINAL)/6_final.gds
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' flow/constraints/dfu_func.sdc > $(VIEWS)/dfu_func_undriven.sdc
 	grep -v '^set_driving_cell' flow/constraints/dfu_shift.sdc > $(VIEWS)/dfu_shift_undriven.sdc
 	for view in slow:func fast:func slow:shift; do \
 		$(call BE_ORFS_CORNER,$${view%:*}) RUN_SCRIPT=$(abspath flow/backend/write_views.tcl) \
 			RUN_LOG_NAME_STEM=views_$${view%:*}_$${view#*:} DFU_VIEWS=$(VIEWS) DFU_VIEWS_MODE=$${view#*:} \
-			DFU_VIEWS_ODB=$(BE_RESULTS)/6_final.odb DFU_VIEWS_SPEF=$(BE_RESULTS)/6_final.spef \
+			DFU_VIEWS_ODB=$(BE_FINAL)/6_final.odb DFU_VIEWS_SPEF=$(BE_FINAL)/6_final.spef \
 			DFU_VIEWS_SDC=$(VIEWS)/dfu_$${view#*:}_undriven.sdc > $(VIEWS)/views_$${view%:*}_$${view#*:}.log 2>&1 \
 			|| { tail -20 $(VIEWS)/views_$${view%:*}_$${view#*:}.log; exit 1; }; \
 	done
-	cp $(BE_RESULTS)/6_final.gds $(VIEWS)/dfu.gds
-	cp $(BE_RESULTS)/6_final.spef $(VIEWS)/dfu.spef
+	cp $(BE_FINAL)/6_final.gds $(VIEWS)/dfu.gds
+	cp $(BE_FINAL)/6_final.spef $(VIEWS)/dfu.spef
 	rm $(VIEWS)/dfu_func_undriven.sdc $(VIEWS)/dfu_shift_undriven.sdc
 	ls -l $(addprefix $(VIEWS)/,dfu.gds dfu.lef dfu_slow.lib dfu_fast.lib dfu.v dfu.spef dfu_func.sdc dfu_shift.sdc)
+
+# FINAL PICTURE
+final-image: $(BE_FINAL)/6_final.gds
+	mkdir -p doc/images
+	openroad -python -exit -no_splash flow/scripts/placed_image.py $(BE_FINAL)/6_final.odb doc/images/final.png 640 460
 
 # MACRO VIEW
 # The drop analysis takes each macro's power as the specification's estimate alone, so its Liberty view
@@ -116,8 +147,8 @@ $(VIEWS)/fakeregfile_128x64_nopower.lib: scripts/macro_view.py
 # CLOCK REPORT
 # Skew and insertion at the registers and macros, and the slew at every pin of the tree, for each mode and
 # corner on the final layout.
-CLOCK_ODB ?= $(BE_RESULTS)/6_final.odb
-CLOCK_SPEF ?= $(BE_RESULTS)/6_final.spef
+CLOCK_ODB ?= $(BE_FINAL)/6_final.odb
+CLOCK_SPEF ?= $(BE_FINAL)/6_final.spef
 CLOCK_OUT := $(BE_WORK)/clock
 
 clock-report:
@@ -154,16 +185,16 @@ signoff: views
 	signoff run signoff/dfu.toml -j 8 --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed="$$failed signoff"; \
 	tail -3 $(SIGNOFF_OUT).log; \
 	for check in $(SIGNOFF_OWN_ODB); do \
-		$(MAKE) --no-print-directory $$check NETLIST=$(BE_RESULTS)/6_final.odb > $(SIGNOFF_OUT)_$$check.log 2>&1 \
+		$(MAKE) --no-print-directory $$check NETLIST=$(BE_FINAL)/6_final.odb > $(SIGNOFF_OUT)_$$check.log 2>&1 \
 			&& echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
 	done; \
 	for check in $(SIGNOFF_OWN_NETLIST); do \
-		$(MAKE) --no-print-directory $$check NETLIST=$(BE_RESULTS)/6_final.v ODB=$(BE_RESULTS)/6_final.odb NETLIST_DERIVE=1 \
+		$(MAKE) --no-print-directory $$check NETLIST=$(BE_FINAL)/6_final.v ODB=$(BE_FINAL)/6_final.odb NETLIST_DERIVE=1 \
 			> $(SIGNOFF_OUT)_$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; failed="$$failed $$check"; }; \
 	done; \
 	$(MAKE) --no-print-directory clock-report > $(SIGNOFF_OUT)_clock.log 2>&1 \
 		&& echo "PASS clock-report" || { echo "FAIL clock-report"; failed="$$failed clock-report"; }; \
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(BE_RESULTS)/6_final.odb FLOORPLAN_CONFIG=flow/config.mk \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(BE_FINAL)/6_final.odb FLOORPLAN_CONFIG=flow/config.mk \
 		> $(SIGNOFF_OUT)_floorplan.log 2>&1 \
 		&& echo "PASS check-floorplan" || { echo "FAIL check-floorplan"; failed="$$failed check-floorplan"; }; \
 	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }

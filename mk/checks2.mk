@@ -1,6 +1,7 @@
 CHECKS2_BUILD := $(abspath $(BUILD))/checks2
 CHECKS2_PLACED_ODB := $(abspath $(BUILD))/flow/results/asap7/dfu/base/3_place.odb
-CHECKS2_FINAL_ODB := $(firstword $(wildcard $(abspath $(BUILD))/backend/results/asap7/dfu/base/6_final.odb \
+CHECKS2_FINAL_ODB := $(firstword $(wildcard $(abspath $(BUILD))/backend/results/asap7/dfu/leakage/6_final.odb \
+	$(abspath $(BUILD))/backend/results/asap7/dfu/base/6_final.odb \
 	$(abspath $(BUILD))/flow/results/asap7/dfu/base/6_final.odb))
 
 # The final database once it exists, else the placed one.

@@ -3,10 +3,11 @@ design = "design.json"
 patience = 4
 
 [vars]
-results = "build/backend/results/asap7/dfu/base"
+results = "build/backend/results/asap7/dfu/leakage"
+synthesized = "build/backend/results/asap7/dfu/base"   # the leakage ECO changes cell flavours only
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesized/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

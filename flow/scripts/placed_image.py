@@ -48,7 +48,7 @@ for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         shape("macro", inst.getBBox())
-    elif not master.getName().startswith("TAPCELL"):
+    elif not master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
         unit = re.split(r"[./]", inst.getName(), maxsplit=1)[0]
         shape(unit if unit in UNITS else "other", inst.getBBox())
 for bterm in block.getBTerms():
