@@ -62,10 +62,11 @@ Flat timing across a hierarchy does not apply: the block is one level.
   can break it. The clock tree's 40 delay buffers are full BUFx12f cells,
   which is most of the fixed power that remains.
 - The upset test runs on the RTL of each copy, not on the final netlist.
-- Three mutants survive that no port can reach (the multiplier's shift
-  cap, a parity error on a bypassed memory word, and a gate enable equal to
-  its override). The retry limit's reset value is not observable at the
-  ports.
+- Two sampled mutants survive the bench: bit 5 of the multiply plan's
+  largest shift held at 0 (its compare against 34), and the issue queue's
+  SEC-DED decoder with its parity error held at 1 in the correction term. No
+  test kills them yet. The retry limit's reset value is not observable at
+  the ports.
 - The load-data registers sit by the north pins, not on the centre line.
 - The leakage stage's guard (it stops if the swaps cost setup or hold slack)
   has not been seen to trip.
