@@ -16,8 +16,8 @@ dfu,hold_slack_ns,0.007241
 dfu,max_delays_ns,1.25
 dfu,mul_cycles_times_digits,16
 dfu,period_ns,1.25
-dfu,power_mw,22.7861
-dfu,setup_slack_ns,0.015029
+dfu,power_mw,22.5754
+dfu,setup_slack_ns,0.011686
 dfu,synth_cells,52932
 dfu,timed_endpoints,26488
 dfu,wire_length_um,322687
