@@ -162,10 +162,10 @@ to the frozen RTL, verified but not yet implemented in the layout.
        copies drop the same packet, the checker sees no difference, and every
        later completion moves up one place.
      - high
-     - ``eco/s3_handshake.patch``: the issue unit waits for the S3 handshake
-       of both copies (ready and empty ANDed, pending writes ORed). The copy
-       that lost its packet then reaches S8 alone, which is a mismatch. Open:
-       the layout is built from the unpatched RTL.
+     - In the RTL since the second freeze: the issue unit waits for the S3
+       handshake of both copies (ready and empty ANDed, pending writes
+       ORed). The copy that lost its packet then reaches S8 alone, which is
+       a mismatch, and the checker retries.
      - ``make upset-netlist`` (run aimed at the valid, busy and iteration
-       flops of each copy): fails on the final netlist, passes on the
-       synthesized netlist of the patched RTL
+       flops of each copy): failed on the netlist of the first freeze,
+       passes on the synthesized netlist of the fixed RTL

@@ -58,14 +58,13 @@ S8     compare the copies' checked words and valid bits, then commit or retry
 Each copy has its own valid bit in every stage, its own multiplier sequencing
 and its own copy of the packet's side information (tag and status hints).
 The issue side up to the S2 register is shared by both copies, and is covered
-by the queue's SEC-DED. The issue unit takes S3 ready, the pending writes
-and the empty signal from copy A alone. An upset that empties copy A's S3
-early therefore lets the next packet overwrite the one that copy B still
-holds, and both copies drop it unseen (design review DR-15, open). The patch
-``eco/s3_handshake.patch`` makes the issue unit wait for the S3 handshake of
-both copies, so that the copy that lost its packet reaches S8 alone and the
-checker retries. It is verified on the RTL and the synthesized netlist, not
-yet implemented in the layout.
+by the queue's SEC-DED. The issue unit takes S3 ready and the empty signal
+as the AND of both copies' and the pending writes as their OR. An upset that
+empties one copy's S3 early therefore holds the next packet back until the
+other copy's waiting packet has moved on, and the copy that lost its packet
+reaches S8 alone, which the checker retries (design review DR-15; with S3
+ready from copy A alone, as in the first freeze, both copies dropped the
+packet unseen).
 
 Datapath formats
 ----------------

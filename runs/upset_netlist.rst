@@ -45,13 +45,14 @@ same packet, the checker sees no difference, and every later completion
 moves up one place. The RTL does the same with that fault. The RTL upset
 bench never upsets ``s3_valid``, so it did not show this.
 
-Fix, not yet in the layout
---------------------------
+Fix
+---
 
-``eco/s3_handshake.patch`` makes the issue unit wait for both copies: S3
-ready and empty are ANDed, the pending writes ORed. In fault-free operation
-the two copies agree, so nothing changes. The copy that lost its packet then
-reaches S8 alone, which the checker takes as a mismatch. On the patched RTL:
+The fix makes the issue unit wait for both copies: S3 ready and empty are
+ANDed, the pending writes ORed. In fault-free operation the two copies
+agree, so nothing changes. The copy that lost its packet then reaches S8
+alone, which the checker takes as a mismatch. It was first kept as a patch
+beside the frozen RTL; on the patched RTL:
 
 - the twelve bench runs pass, and the five RTL upset runs pass;
 - all five netlist upset runs pass on the patched RTL's synthesized netlist,
@@ -59,10 +60,11 @@ reaches S8 alone, which the checker takes as a mismatch. On the patched RTL:
   silent;
 - the outline check gives 51.92% in the fixed core.
 
-A clean-checkout ``make signoff`` of the patched RTL stopped in the clock
-power step (runs/clock_power.rst), so the patch has no routed database. It
-stays in ``eco/`` and the final netlist keeps the miss, listed in
-signoff/pending and as design review DR-15.
+A clean-checkout ``make signoff`` of the patched RTL then stopped in the
+clock power step (runs/clock_power.rst), which has since left the flow. The
+failing run above is the reason for the RTL change that took the fix into
+rtl/dfu.sv (the second RTL freeze); the upset runs on its final netlist are
+part of ``make signoff`` and are recorded with that run.
 
 Weaknesses
 ----------

@@ -10,22 +10,26 @@ queue. The block is one flat hard macro, `dfu`, on ASAP7 at 800 MHz, with about
 
 ![Final layout of dfu: datapath copy B (blue, north), copy A (red, south), FPR file (light green), issue (dark green, west), completion (orange, east), checker (purple), load-data stage (yellow, north edge), clock and repair buffers (grey), register-file macros (dark grey, corners)](doc/images/final.png)
 
-**Status: the sign-off command passes; one own test is open, so the block
-is not signed off and release 1.0 is not made.** The final database is the
-leakage variant of the flow at commit 40439ba, rebuilt byte-identical from
-synthesis today. `make signoff` at commit 4a4bafc read it (runs/make_signoff_final.rst):
-SIGNOFF PASS in both modes at every corner (29 checks), with the locked outline
-goal on the die area met, and every own check passes except the netlist upset
-test. Its run aimed at the valid and busy flops finds a packet dropped unseen
-in both copies after copy A's `s3_valid` is cleared (design review DR-15).
-The fix, `eco/s3_handshake.patch`, passes the bench and all upset runs on its
-synthesized netlist, but is not yet in the layout. signoff/pending lists it.
+**Status: not signed off; release 1.0 is not made.** The RTL changed after
+its first freeze to fix design review DR-15: the netlist upset run aimed at
+the valid and busy flops found a packet dropped unseen in both copies after
+copy A's `s3_valid` is cleared, because the issue unit read the S3 handshake
+from copy A alone (runs/upset_netlist.rst). It now waits for both copies.
+The fixed RTL passes the bench and all upset runs on its synthesized netlist,
+but no `make signoff` of it is recorded yet.
 
-**RTL freeze** is at commit 0b79f65, the RTL of the final database. The
-outline is a fixed figure of the floorplan script: a die of 149.256 x
+The figures below are those of the last routed database, the leakage variant
+of the flow at commit 40439ba (RTL of the first freeze, commit 0b79f65), read
+by `make signoff` at commit 4a4bafc (runs/make_signoff_final.rst): SIGNOFF
+PASS in both modes at every corner (29 checks), with the locked outline goal
+on the die area met, and every own check passing except the netlist upset
+test, whose miss the RTL change removes.
+
+The outline is a fixed figure of the floorplan script: a die of 149.256 x
 106.92 um (15,958 um2) and a core of 147.096 x 104.76 um, which the netlist
-fills to 52.01% at the floorplan and 56.8% once routed. The script stops when a
-netlist lies more than one point from 52% in that core.
+of the first freeze fills to 52.01% at the floorplan (the fixed RTL 51.92%)
+and 56.8% once routed. The script stops when a netlist lies more than one
+point from 52% in that core.
 
 ## Targets and results
 
@@ -71,9 +75,6 @@ a hierarchy does not apply: the block is one level.
 
 ## Known limits
 
-- A single upset that clears copy A's `s3_valid` while its multiply waits
-  drops the packet in both copies unseen (DR-15). The fix is in `eco/` and
-  not yet in the layout.
 - The quarter-load power ratio passes by 0.3 points. The tree above the clock
   gates draws 0.711 mW in every run, and two points of margin need half of
   it. A step that sizes the tree's delay buffers down at equal arrival saved
@@ -130,7 +131,6 @@ KLayout and Python 3. The Murphi models need the Debian package `rumur`.
 | `formal/` | SymbiYosys proofs |
 | `flow/` | ORFS configuration, constraints by mode, floorplan, grid, scan and back-end scripts |
 | `scripts/` | the project's own checks |
-| `eco/` | patches to the frozen RTL that are not yet in the layout |
 | `signoff/` | the sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, retry model |
 | `runs/` | the run table and a record of each run that decided something |
