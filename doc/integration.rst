@@ -18,8 +18,10 @@ View                   Content
 ``dfu.lef``            abstract for placement and routing at the core level
 ``dfu.v``              final netlist, scan chains stitched
 ``dfu.spef``           parasitics of the final layout
-``dfu_func.sdc``       functional mode, 1.25 ns
-``dfu_shift.sdc``      scan shift mode, 10 ns
+``dfu_func_ss.sdc``    functional mode, 1.25 ns, port budgets at SS
+``dfu_func_ff.sdc``    functional mode, 1.25 ns, port budgets at FF
+``dfu_shift_ss.sdc``   scan shift mode, 10 ns, port budgets at SS
+``dfu_shift_ff.sdc``   scan shift mode, 10 ns, port budgets at FF
 ``dfu_func_ss.lib``    functional model at SS, scan ports cut
 ``dfu_func_ff.lib``    functional model at FF, scan ports cut
 ``dfu_shift_ss.lib``   scan shift model at SS, with the scan_in and scan_out arcs
@@ -27,7 +29,11 @@ View                   Content
 =====================  ========================================================
 
 Each model is written in a session with its corner alone, from the mode's
-SDC without ``set_driving_cell``. The macros' layout is not in the GDS. The
+SDC without ``set_driving_cell``. Each mode's SDC is written at both
+corners: its port delays count from a reference register whose clock arrival
+lies nearest the mean arrival at that corner, as in sign-off, and the
+register chosen at FF is not the one chosen at SS. Use the SDC of the corner
+being timed. The macros' layout is not in the GDS. The
 kit gives the register file as an abstract only, so the macros must be
 merged at the core level.
 

@@ -1,7 +1,7 @@
 IWATE-DFU retry and port models
 ===============================
 
-We model-check the retry, replay, trap and serialization rules of the unit,
+The project model-checks the retry, replay, trap and serialization rules of the unit,
 and the handshakes at its ports, with two Murphi models in ``model/murphi/``.
 Both are written from the specification and the interface document and are
 run by ``make model`` with rumur, outside CI. They were written before the

@@ -6,7 +6,8 @@ VIEWS_WORK = $(VIEWS)/work
 VIEWS_THREADS ?= 1
 VIEWS_KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 VIEWS_MODELS = $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS)/dfu_$(mode)_$(corner).lib))
-VIEWS_FILES = $(addprefix $(VIEWS)/,dfu.gds dfu.lef dfu.v dfu.spef dfu_func.sdc dfu_shift.sdc) $(VIEWS_MODELS)
+VIEWS_SDCS = $(foreach mode,func shift,$(foreach corner,ss ff,$(VIEWS)/dfu_$(mode)_$(corner).sdc))
+VIEWS_FILES = $(addprefix $(VIEWS)/,dfu.gds dfu.lef dfu.v dfu.spef) $(VIEWS_SDCS) $(VIEWS_MODELS)
 
 .PHONY: views views-check views-check-layout views-check-timing views-check-models views-check-selftest
 
@@ -45,13 +46,17 @@ endef
 
 VIEWS_SESSION_INPUTS = $(VIEWS_SOURCE)/6_final.gds flow/backend/write_views.tcl $(VIEWS_SEQ_LIBS)
 
-# The mode's SDC keeps its drivers. Its reference register is chosen at SS. Sign-off chooses one at each corner,
-# so at FF the slack of a port path can differ from sign-off's by a few ps.
-$(VIEWS)/dfu_func.sdc $(VIEWS)/dfu.lef &: $(VIEWS_SESSION_INPUTS) flow/constraints/dfu_func.sdc
+# Each mode's SDC keeps its drivers, and is written at each corner: its port budgets count from a reference
+# register whose arrival lies nearest the mean at that corner, as in sign-off, and at FF that register is not
+# the one chosen at SS (5.6 ps of setup slack apart on one database).
+$(VIEWS)/dfu_func_ss.sdc $(VIEWS)/dfu.lef &: $(VIEWS_SESSION_INPUTS) flow/constraints/dfu_func.sdc
 	$(call views_session,ss,func,flow/constraints/dfu_func.sdc,sdc lef)
 
-$(VIEWS)/dfu_shift.sdc: $(VIEWS_SESSION_INPUTS) flow/constraints/dfu_shift.sdc
-	$(call views_session,ss,shift,flow/constraints/dfu_shift.sdc,sdc)
+$(VIEWS)/dfu_func_ff.sdc: $(VIEWS_SESSION_INPUTS) flow/constraints/dfu_func.sdc
+	$(call views_session,ff,func,flow/constraints/dfu_func.sdc,sdc)
+
+$(VIEWS)/dfu_shift_%.sdc: $(VIEWS_SESSION_INPUTS) flow/constraints/dfu_shift.sdc
+	$(call views_session,$*,shift,flow/constraints/dfu_shift.sdc,sdc)
 
 $(VIEWS)/dfu_func_%.lib: $(VIEWS_SESSION_INPUTS) $(VIEWS_WORK)/dfu_func_undriven.sdc
 	$(call views_session,$*,func,$(VIEWS_WORK)/dfu_func_undriven.sdc,model)
@@ -109,7 +114,7 @@ views-check-timing:
 		mode=$${run%:*}; corner=$${run#*:}; lower=$$(echo $$corner | tr A-Z a-z); \
 		if [ $$corner = SS ]; then libs='$(call views_libs,SS)'; else libs='$(call views_libs,FF)'; fi; \
 		VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_NETLIST=$(VIEWS_CHECKED)/dfu.v \
-			VIEWS_SDC=$(VIEWS_CHECKED)/dfu_$$mode.sdc VIEWS_SPEF=$(VIEWS_CHECKED)/dfu.spef \
+			VIEWS_SDC=$(VIEWS_CHECKED)/dfu_$${mode}_$$lower.sdc VIEWS_SPEF=$(VIEWS_CHECKED)/dfu.spef \
 			VIEWS_MODEL=$(VIEWS_CHECKED)/dfu_$${mode}_$$lower.lib \
 			timeout 1800 sta -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_timing.tcl \
 			> $(VIEWS_CHECK_OUT)/timing_$${mode}_$$corner.log 2>&1 \
@@ -131,7 +136,7 @@ views-check-models:
 			timed='$(VIEWS_TIMED_shift)'; cut='$(VIEWS_CUT_shift)'; chains=$(VIEWS_CHAINS_shift); \
 		fi; \
 		$(PYTHON) scripts/views_budgets.py --model $(VIEWS_CHECKED)/dfu_$${mode}_$$lower.lib \
-			--sdc $(VIEWS_CHECKED)/dfu_$$mode.sdc --timing $(VIEWS_CHECK_OUT)/timing_$${mode}_$$corner.log \
+			--sdc $(VIEWS_CHECKED)/dfu_$${mode}_$$lower.sdc --timing $(VIEWS_CHECK_OUT)/timing_$${mode}_$$corner.log \
 			--timed "$$timed" --cut "$$cut" --chains $$chains || failed=1; \
 	done; test $$failed -eq 0
 

@@ -9,9 +9,9 @@ the 80 clock gates draws 0.711 mW in every run, 82% of the idle figure and
 Where the delay buffers sit
 ---------------------------
 
-We walked the tree of the clock stage's database (``4_1_cts.odb`` before
-repair) from the clock pin through its buffers, with arrivals at SS on the
-placement estimate. The tree builder uses BUFx12f everywhere. Of its 40
+The tree of the clock stage's database (``4_1_cts.odb`` before
+repair) was walked from the clock pin through its buffers, with arrivals at
+SS on the placement estimate. The tree builder uses BUFx12f everywhere. Of its 40
 delay buffers:
 
 - Ten, with the ungated registers' first buffer, form one chain from the

@@ -16,7 +16,7 @@ Cause
 
 The builder feeds the 80 clock gates and the four macros as macro sinks,
 in clusters of four up to 67 um across, and balances the free registers
-against them with a chain of delay buffers. We timed the tree before repair
+against them with a chain of delay buffers. The tree was timed before repair
 at the fast corner, endpoint by endpoint, with the port delays counted from
 the mean arrival:
 
@@ -79,11 +79,11 @@ Run 2 hung the macros on nets chosen by their cell origin, so one macro sat
 62 um from its driver with 208 ps of slew and 154 ps ahead of the mean.
 Run 3 clustered the gates within 20 um and chose nets by pin position; its
 worst slew, 186 ps at the result macro's clock pin, led to the buffer beside
-each macro in run 4, which we kept. Run 4 timed at +15.8 ps of setup at the
+each macro in run 4, which was kept. Run 4 timed at +15.8 ps of setup at the
 slow corner and +13.1 ps of hold at the fast one after repair, with 57,660
 cells (7,586 um2). At the typical corner its worst register clock-pin slew
 was 52.6 ps. The tree builder moves each clock gate to the
-root of its own branch, so a move of our own before the tree changed
+root of its own branch, so a move of the gates before the tree changed
 nothing and was dropped.
 
 Not checked here: slew at the typical corner, which sign-off limits at the

@@ -14,8 +14,8 @@ nearly idle while M2 carried most of the short wires::
     M7              297895          5699            1.91%             0 /  0 /  0
 
 Crowded M2 and M3 slow the detailed router, which has to work every pin
-access around them, so we took capacity off the two lowest layers and gave
-it back above (flow/backend/pre_grt.tcl): 0.65 on M2, 0.45 on M3 and 0.15
+access around them, so capacity was taken off the two lowest layers and
+given back above (flow/backend/pre_grt.tcl): 0.65 on M2, 0.45 on M3 and 0.15
 on M4 to M7. The clock stays on M4 to M7, as its wires were estimated on M5.
 
 Results
@@ -41,5 +41,5 @@ The second column is on run 2's tree, the third on run 4's, so the
 timing rows compare trees as much as layers. Wire length rose by 0.5% for
 a quarter less demand on M2. Setup at global route was -6.4 ps before repair
 on the completion FIFO (cpl_ready through the pop to next_word and
-cpl_data), and one Vt swap closed it. We started detailed routing from
+cpl_data), and one Vt swap closed it. Detailed routing started from
 this database.

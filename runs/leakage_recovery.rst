@@ -10,7 +10,7 @@ gave idle 8.6% and quarter load 41.1% of full load, against 15% and 40%::
 Cause
 -----
 
-We split the counted standard-cell power of each run by cell group with an
+The counted standard-cell power of each run by cell group with an
 exploratory OpenROAD script on the same database, SPEF and traces. That
 script is not kept in the repository, so the figures below are not rebuilt
 by make.

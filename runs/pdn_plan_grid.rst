@@ -2,11 +2,11 @@ Power grid: M7 straps and their vias
 ====================================
 
 The plan's grid has M1 and M2 rails, M5 and M6 stripes, and M8 and M9
-straps with the supply pins on M9. We built it on the tapped floorplan of
-the full design (2_3_floorplan_tapcell.odb, core 147.10 by 104.76 um) and
-streamed the grid with the macros and taps alone to GDS, to run the upper
+straps with the supply pins on M9. It was built on the tapped floorplan of
+the full design (2_3_floorplan_tapcell.odb, core 147.10 by 104.76 um) and the
+grid was streamed with the macros and taps alone to GDS, to run the upper
 layers' rules of the kit's deck (M4 to M9, V4 to V8) on it. The full deck
-on the whole die had not finished after ten minutes, so we cut it to those
+on the whole die had not finished after ten minutes, so it was cut to those
 sections.
 
 Plan's grid: no connection from M6 to M8
@@ -20,8 +20,8 @@ With M6 joined straight to M8, pdngen stopped:
    [ERROR PDN-0179] Unable to repair all channels.
 
 M6 and M8 both run east to west on this kit, so their stripes never cross
-and no via stack can join them. We added vertical M7 straps at a 10.8 um
-pitch and connect M6 to M7, M7 to M8 and M8 to M9.
+and no via stack can join them. Vertical M7 straps were added at a 10.8 um
+pitch, and connect M6 to M7, M7 to M8 and M8 to M9.
 
 M7 straps of 0.544 um with square cuts
 --------------------------------------

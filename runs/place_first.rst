@@ -55,7 +55,7 @@ The global placer put datapath B in the north half and A in the south,
 the mirror of the plan, with the FPR file as a band between them, the
 issue logic at west-centre and the completion logic at east-centre. It
 put the load-data flops against their north pins rather than on the centre
-line. The bus crosses the block either way, so we left both as placed.
+line. The bus crosses the block either way, so both were left as placed.
 
 What failed on the way
 ----------------------

@@ -1,7 +1,7 @@
 Trial synthesis: choice of MUL_DIGITS
 =====================================
 
-We synthesized the whole unit with the flow's own synthesis settings
+The whole unit was synthesized with the flow's own synthesis settings
 (flow/config.mk, hierarchy kept on both datapath copies, ABC delay mapping
 at 1250 ps, LVT, RVT and SLVT allowed) once for each multiplier width,
 overriding the top parameter with ``VERILOG_TOP_PARAMS``. The RTL was that
@@ -20,7 +20,7 @@ Cell counts are from ``synth_stat.txt`` of each run. The placed count at
 MUL_DIGITS 2 is of the flow's placed database, taps excluded. The flow's
 own synthesis of the same RTL gave 52,936 cells, and the floorplan step
 removed 3,979 of synthesis's buffers before repair inserted about 1,100. At MUL_DIGITS 1 the placed count would land near 43,000, and at 4
-near 61,000, so we keep the planned MUL_DIGITS of 2, which is also the only
+near 61,000, so the planned MUL_DIGITS of 2 stays, which is also the only
 width whose multiplier iteration, P1 and S5 all fit the stage budget with
 room (890 ps worst stage at synthesis, against 955 ps at MUL_DIGITS 4).
 

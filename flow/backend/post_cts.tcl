@@ -57,6 +57,63 @@ foreach inst_name [lsort -unique [lmap entry $::dfu_macro_clock_pins {lindex $en
   puts [format "macro clock %s from %s, %.1f um" $inst_name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
+# LEAF BUFFERS
+# The tree builder can leave a leaf buffer at one end of a wide cluster. The free registers' leaf that fed the
+# datapath valid bits sat 60 um from its farthest register, which saw 66 ps of clock slew at TT once routed,
+# against sign-off's 60 ps. A leaf buffer whose farthest load lies more than 40 um away moves to the centre of
+# its loads' bounding box, which halves that distance; the detailed placement after repair legalizes it.
+set leaf_reach 40000
+set queue [list [$block findNet clk]]
+set leaf_moves 0
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set registers 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      incr registers
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers == 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set reach 0
+  foreach x $xs y $ys {
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach <= $leaf_reach} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set x [expr {([lindex $xs 0] + [lindex $xs end] - [$master getWidth]) / 2}]
+  set y [expr {([lindex $ys 0] + [lindex $ys end] - [$master getHeight]) / 2}]
+  $inst setLocation $x $y
+  incr leaf_moves
+  puts [format "leaf buffer %s of %s moved to the centre of its %d loads, farthest load %.1f um before" \
+          [$inst getName] [$net getName] [llength $xs] [expr {$reach / 1000.0}]]
+}
+puts "leaf buffers moved: $leaf_moves"
+
 # CONSTRAINTS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once the tree is built.
 set ::clock_tree_built 1

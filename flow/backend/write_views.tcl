@@ -29,12 +29,12 @@ if {$spef ne ""} {
 }
 
 # VIEWS
-# The mode's SDC is written from a session that read the SDC with its drivers. The timing model must come from
+# The mode's SDC is written at each corner from a session that read the SDC with its drivers. The timing model must come from
 # one without set_driving_cell, since the clk port's driver would enter every arc.
 foreach view $::env(DFU_VIEWS_WRITE) {
   switch $view {
     sdc {
-      write_sdc -no_timestamp $views/dfu_$mode.sdc
+      write_sdc -no_timestamp $views/dfu_${mode}_$corner.sdc
     }
     lef {
       write_abstract_lef -bloat_occupied_layers $views/dfu.lef

@@ -110,7 +110,7 @@ KLayout and Python 3. The Murphi models need the Debian package `rumur`.
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement |
 | `make gds` | the clock tree, routing, fill and GDS |
 | `make leakage` | the leakage recovery ECO on the routed database, with its own final report and GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty for both modes at SS and FF, netlist, SPEF and the SDC by mode |
+| `make views` | the hand-off views: GDS, LEF, Liberty for both modes at SS and FF, netlist, SPEF and the SDC of each mode at SS and FF |
 | `make views-check` | each view read back by the tool that uses it (`views-check-selftest` damages each once) |
 | `make timing-record` | the final layout's worst paths by interface group, both modes at SS and FF |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off run, the views read back against it, the timing record and the own checks (scan shift, four-state reset, copies, gating, Vt share, power ratios, netlist upsets, clock report, floorplan); outside CI, about two hours |
