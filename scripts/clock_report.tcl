@@ -38,7 +38,8 @@ proc fail {text} {
 
 # CLOCK NETWORK
 # Walk forward from the clock port through buffers, inverters and clock gates. Every pin met on the way
-# belongs to the tree; a register or macro clock pin ends a branch.
+# belongs to the tree; a register or macro clock pin ends a branch. The tree builder's dummy loads are
+# inverters too (CKINVDC as well as INV), whose output drives nothing, so they end a branch without a sink.
 set tree_pins {}
 set sinks {}
 set group_of [dict create]
@@ -59,7 +60,7 @@ while {[llength $queue]} {
     set master [[$inst getMaster] getName]
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     lappend tree_pins $pin_name
-    if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+    if {[string match BUF* $master] || [string match *INV* $master] || [string match HB* $master]} {
       set branch $group
     } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       set branch [$inst getName]
