@@ -10,30 +10,45 @@ gave idle 8.6% and quarter load 41.1% of full load, against 15% and 40%::
 Cause
 -----
 
-The counted standard-cell power of each run by cell group with an
-exploratory OpenROAD script on the same database, SPEF and traces. That
-script is not kept in the repository, so the figures below are not rebuilt
-by make.
+The table below splits the counted standard-cell power of each run by
+group. It was first made with an exploratory script; it is now rebuilt with
+the project's own check, ``make power-ratios`` on the second routed
+database (the flow's base variant, from the same commit's flow rebuilt in
+the working build on 2026-12-25, ODB, SPEF and netlist of ``6_final``). That
+check already leaves out the load-data stage's clock buffers (the first fix
+below), so its quarter-load ratio is the corrected 40.3%::
+
+    power ratios: PASS idle/workload 7.6% (at most 15%)
+    power ratios: FAIL quarter/workload 40.3% (at most 40%)
 
 ===========================================  ========  =========  ==========
 Group (typical corner, mW)                   idle      quarter    workload
 ===========================================  ========  =========  ==========
-counted, all                                 1.117     5.314      12.941
-clock buffers above the 80 gates (89 cells)  0.711     0.711      not read
-clock buffers below the load-data gates      0.148     0.154      0.132
-SLVT leakage                                 0.125     0.108      not read
-multiplier step logic, both copies           0.071     0.510      0.071
+clock tree above the gates                   0.711     0.711      0.711
+clock gates and their branches               0.021     0.995      3.146
+flops                                        0.053     1.424      4.277
+logic                                        0.025     1.892      4.529
+leakage of the counted cells                 0.160     0.139      0.146
+counted total                                0.970     5.161      12.810
+load-data stage, excluded                    0.243     0.252      0.217
+its clock buffers, excluded                  0.148     0.153      0.131
+its port buffers, excluded                   0.409     0.424      0.364
 ===========================================  ========  =========  ==========
 
-Three things push the quarter-load figure up:
+The windows and mixes are those of the final runs: idle 2,000 cycles with
+no packet; quarter load 3,252 cycles with 284 ADD, 272 SUB, 122 MUL and
+135 CMP; full load 1,501 cycles with 485 ADD, 516 SUB and 500 CMP.
 
-- The clock tree above the gates runs every cycle. 40 of its 89 BUFx12f
-  buffers are delay buffers that the tree builder adds to balance the free
-  registers and the short gated branches against the long ones.
-- The buffers below the load-data stage's own gates were counted, though
-  the stage's flops, logic and gates were left out. They are the stage's
-  cells.
-- The quarter-load run mixes one multiply in six, and the full-load window
+Four things push the quarter-load figure up:
+
+- The clock tree above the gates runs every cycle (0.711 mW in every run).
+  40 of its 89 BUFx12f buffers are delay buffers that the tree builder
+  adds to balance the free registers and the short gated branches against the long ones.
+- The buffers below the load-data stage's own gates were first counted,
+  though the stage's flops, logic and gates were left out. They are the
+  stage's cells.
+- Leakage, mostly of SLVT logic cells, is 0.14 to 0.16 mW in every run.
+- The quarter-load run mixes one multiply in seven, and the full-load window
   holds add, subtract and compare only. Each multiply keeps the multiplier
   busy for 8 cycles.
 

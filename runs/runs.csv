@@ -12,3 +12,4 @@ leakage_recovery,2026-12-24,40439ba,leakage recovery ECO on the routed database 
 clock_power,2026-12-24,c6822dd,clock tree with the clock power step (placement estimate; tree above the gates 0.711 to 0.573 mW; not routed),,,,,not routed,,
 clean_s3_fix,2026-12-24,c8139e9,clock tree (stopped: clock power step widened the SS spread by 3.0 ps),,,,,not routed,,
 make_signoff_final,2026-12-24,4a4bafc,whole sign-off of the final database (SIGNOFF PASS; upset-netlist fails),11.7,0.0,7.2,0,0,7584.5,57772
+clean_s3_rtl,2026-12-25,5fd84e1,whole make signoff from a clean checkout (SIGNOFF FAIL: TT clock slew 66.0 ps at 3 pins; views-check FF setup +5.6 ps; every other own check passes),19.2,0.0,0.6,0,0,7589.9,57963
