@@ -77,10 +77,54 @@ macros' clock pins) and the 33 BUFx12f that carry the tree's real load. A
 larger cut needs fewer always-running sinks: the macros' clock pins and the
 53 free registers, which the frozen RTL fixes.
 
-What was not done
------------------
+Second attempt: chains put back until the spread holds
+-------------------------------------------------------
 
-- No routed database was made with the step. A clean-checkout ``make
+The step came back on the branch ``clock-power-v2`` (commit c574573, on the
+RTL with the S3 fix):
+when the rebuilt chains together move a clock pin past 6 ps or widen the
+spread of the arrivals by more than 2 ps, they are put back as built, the
+last first, until every pin holds, instead of stopping the flow. On that
+RTL's placed tree::
+
+    clock power: after the chains, largest clock pin move 3.1
+      {u_load_stage.g_slice[0].slice_data[12]$_DFF_P_/CLK}, skew 83.1 ps slow (was 80.1), 43.6 ps fast (was 43.6)
+    clock power: chain of 1 before delaybuf_23_clk put back as built, skew 81.4 ps slow (was 80.1), 43.6 ps fast (was 43.6)
+    clock power: largest clock pin move -5.9 {u_dp_b/mul_packet[4]$_DFF_P_/CLK},
+      skew 80.5 ps slow (was 80.1), 39.1 ps fast (was 43.6), 0 buffers put back
+    clock power: 7 chains of 18 cells, 0 cells taken out, 42 other buffers made smaller;
+      74 buffers above the gates: BUFx4f 9 BUFx12f 29 BUFx6f 29 BUFx10 1 BUFx2 2 BUFx3 4
+
+The tree above the gates drew 0.700 mW before the step and 0.561 mW after
+it on the placement estimate. A whole ``make signoff`` from a clean checkout
+of that commit ran to the end, beside the clean run of the same RTL without
+the step (runs/make_signoff_s3_fix.rst), whose detailed route went first:
+
+=================================  =================  ==================
+Figure                             without the step   with the step
+=================================  =================  ==================
+tree above the gates (TT, routed)  0.699 mW           0.563 mW
+idle / full load                   6.8%               5.8%
+quarter / full load                39.5%              38.9%
+setup slack, func, SS              +19.2 ps           +24.1 ps
+hold slack, func and shift, FF     +0.6 ps            -0.045 ps
+sign-off                           FAIL (TT clock     FAIL (hold)
+                                   slew)
+=================================  =================  ==================
+
+With the step the routed database gives 1.1 points of margin on the quarter
+ratio, not two, and fails sign-off's hold at FF by 0.045 ps on the same
+scan path that leaves 0.6 ps without it: a load-data register's QN straight
+into an FPR checkpoint register's SI, whose capture branch arrives 31 ps
+after the launching one. The step moves clock pins by up to 5.9 ps, and the
+flow's hold repair, on estimated wires, left that path at its margin before
+detailed routing took it. The step stays off the main flow; a hold repair
+that holds after routing comes first.
+
+First attempt's runs
+--------------------
+
+- No routed database was made with the first attempt. A clean-checkout ``make
   signoff`` of the frozen RTL passed the step and was stopped in detailed
   routing, to give memory to a second run (two detailed routes need about
   2 x 20 GB of the 47 GB). That second run, on the RTL with the S3 fix of
@@ -94,5 +138,5 @@ What was not done
   widened the spread by 3.0 ps against the 2 ps that the final check allows.
 - The step was then taken out of the flow again, so that the flow is the one
   of the signed-off database. The quarter ratio stays at 39.7%.
-- Next: accept a rebuilt chain only if the spread holds too, then route and
-  sign off.
+- The second attempt above did so, and routed; its hold miss keeps it off
+  the flow.
