@@ -168,4 +168,5 @@ to the frozen RTL, verified but not yet implemented in the layout.
        a mismatch, and the checker retries.
      - ``make upset-netlist`` (run aimed at the valid, busy and iteration
        flops of each copy): failed on the netlist of the first freeze,
-       passes on the synthesized netlist of the fixed RTL
+       passes on the synthesized netlist of the fixed RTL and on the
+       final netlist of release 1.0

@@ -226,20 +226,20 @@ Size
 ----
 
 The plan counted about 50,000 placed standard cells, all figures estimates.
-Synthesis gives 52,932 cells. The final database places 57,772 standard
-cells besides its 1,756 tap cells and four macros:
+Synthesis gives 52,932 cells. The database of release 1.0 places 57,956
+standard cells besides its 1,756 tap cells and four macros:
 
 =====================================  ======
-Cells in the final database            Count
+Cells in the release database          Count
 =====================================  ======
-logic and flip-flops                   51,041
-clock tree buffers and dummy loads     1,022
-hold buffers                           4,916
-port and repair buffers                793
+logic and flip-flops                   51,261
+clock tree buffers and dummy loads     1,024
+hold buffers                           4,875
+port and repair buffers                796
 =====================================  ======
 
-The tree and hold repair add 5,938 cells, 4,916 of them hold buffers. Cell
-area is 7,585 um2, 56.8% of the core.
+The tree and hold repair add 5,899 cells, 4,875 of them hold buffers. Cell
+area is 7,589 um2, 56.8% of the core.
 
 Floorplan
 ---------
@@ -306,12 +306,17 @@ branch that drives gates or free registers, each through its own buffer
 beside its pins, so that the macros are clocked with the registers rather
 than on a tree of their own. The constraints are read again after the tree,
 so that port budgets count from the mean clock arrival at the registers.
-runs/cts_hold.rst gives the figures.
+runs/cts_hold.rst gives the figures. After the tree, a leaf buffer whose
+farthest load lies more than 40 um away moves to the centre of its loads'
+bounding box before timing repair, so that no register's clock slew passes
+sign-off's 60 ps at TT (runs/make_signoff_s3_fix.rst).
 
 Every buffer above the clock gates toggles in every cycle, so its power is
 fixed. The tree builder uses BUFx12f everywhere, delay buffers included. A
-clock power step that sizes them down at equal arrival was tried and is not
-part of the flow (runs/clock_power.rst).
+clock power step that sizes them down at equal arrival was tried twice and
+routed once, where it cut the tree above the gates from 0.699 to 0.563 mW
+but missed hold at FF by 0.045 ps; it is not part of the flow
+(runs/clock_power.rst).
 
 Leakage recovery
 ----------------

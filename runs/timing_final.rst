@@ -1,5 +1,7 @@
-Timing of the final layout
-==========================
+Timing of the first freeze's final layout
+=========================================
+
+The record of release 1.0 is in runs/release_1_0.rst.
 
 ``make timing-record`` read the final database (leakage variant, 57,772
 placed cells) with its SPEF, one corner a session, with the mode SDCs and

@@ -64,7 +64,10 @@ A clean-checkout ``make signoff`` of the patched RTL then stopped in the
 clock power step (runs/clock_power.rst), which has since left the flow. The
 failing run above is the reason for the RTL change that took the fix into
 rtl/dfu.sv (the second RTL freeze); the upset runs on its final netlist are
-part of ``make signoff`` and are recorded with that run.
+part of ``make signoff``. All five pass on the final netlist of the first
+clean run of that RTL (runs/make_signoff_s3_fix.rst) and of release 1.0
+(runs/release_1_0.rst), the aimed run with 127 faults placed, 118 retried
+and none silent.
 
 Weaknesses
 ----------
