@@ -52,9 +52,14 @@ export PDN_TCL = $(DFU_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(DFU_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DFU_FLOW)/scripts/post_global_place.tcl
 export DFU_SCAN_CHAINS = 16
 export DFU_SCAN_CHAIN_LENGTH = 400
+
+# Spare groups are laid so that each cell has one within the reach, less 2 um for the spread of a group once
+# legalized, and a spare flop within the flop reach.
+export DFU_SPARE_REACH = 13
+export DFU_SPARE_FLOP_REACH = 28
 export POST_RESIZE_TCL = $(DFU_FLOW)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(DFU_FLOW)/scripts/supply_connect.tcl
 

@@ -59,7 +59,8 @@ place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_2_place_iop.odb: $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb flow/scripts/scan_stitch.tcl
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/3_2_place_iop.odb flow/scripts/post_global_place.tcl \
+		flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl
 	$(ORFS) do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_4_place_resized.odb: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -118,3 +119,13 @@ place-timing: $(FLOW_RESULTS)/3_place.odb
 placed-image: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p doc/images
 	openroad -python -exit -no_splash flow/scripts/placed_image.py $< doc/images/placed.png 640 460
+
+# SPARE CELLS
+# Count by kind and region, and the largest distance from any cell to a full group and to a spare flop.
+SPARE_REACH_UM := 15
+SPARE_FLOP_REACH_UM := 30
+
+.PHONY: spares
+spares:
+	@test -f $(SHARES_NETLIST) || { echo "spares: no database at $(SHARES_NETLIST)"; exit 1; }
+	openroad -python -exit -no_splash scripts/spare_report.py $(SHARES_NETLIST) $(SPARE_REACH_UM) $(SPARE_FLOP_REACH_UM)

@@ -75,10 +75,14 @@ apart_total = 0
 apart_gated = 0
 ungated = collections.Counter()
 sources = collections.Counter()
+spares = 0
 for inst in block.getInsts():
     master = inst.getMaster().getName()
     bits = kinds.flop_bits.get(master, 0)
     if bits == 0:
+        continue
+    if inst.getName().startswith("spare_"):
+        spares += bits
         continue
     pin = inst.findITerm(kinds.clock_pin.get(master, "CLK"))
     kind = clock_source(pin.getNet() if pin else None)
@@ -97,7 +101,7 @@ if total == 0:
     sys.exit(f"gating: FAIL no flip-flop found in {arguments.netlist}")
 share = 100.0 * gated / total
 print(f"gating: {arguments.netlist}")
-print(f"  {gated} of {total} flops behind a clock gate, {share:.2f}%")
+print(f"  {gated} of {total} flops behind a clock gate, {share:.2f}% ({spares} spare flops with a tied clock left out)")
 if apart_total:
     rest = 100.0 * (gated - apart_gated) / (total - apart_total)
     print(f"  without {arguments.pass_through}: {gated - apart_gated} of {total - apart_total}, {rest:.2f}%")

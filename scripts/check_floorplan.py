@@ -211,7 +211,9 @@ def source(net):
     return None
 
 
-flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName())]
+# Spare flops have every input tied and join no chain.
+spares = {inst.getName() for inst in block.getInsts() if inst.getName().startswith("spare_")}
+flops = [inst for inst in block.getInsts() if FLOP.match(inst.getMaster().getName()) and inst.getName() not in spares]
 scan_flops = {inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDFH")}
 check(len(scan_flops) == len(flops), f"scan: {len(flops) - len(scan_flops)} flops are not scan flops")
 
@@ -251,11 +253,12 @@ for index in range(SCAN_CHAINS):
     print(f"chain {index}: {len(chain)} flops")
 check(chained == scan_flops, f"scan: {len(scan_flops - chained)} scan flops are in no chain")
 
-enables = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("SDFH", "ICG"))]
+enables = [inst for inst in block.getInsts()
+           if inst.getMaster().getName().startswith(("SDFH", "ICG")) and inst.getName() not in spares]
 for inst in enables:
     check(source(inst.findITerm("SE").getNet()) == "scan_en",
           f"scan: {inst.getName()}/SE is not driven from scan_en")
-print(f"{len(chained)} scan flops in chains, {len(enables)} SE pins on scan_en")
+print(f"{len(chained)} scan flops in chains, {len(enables)} SE pins on scan_en, {len(spares)} spare cells left out")
 
 # LOCKSTEP COPIES
 # Both datapath copies keep every register: flat synthesis would merge the copies' equal registers.

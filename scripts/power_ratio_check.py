@@ -13,7 +13,7 @@ parser.add_argument("--csv", help="table of the groups, written when they add up
 parser.add_argument("--text", help="the same table as printed")
 arguments = parser.parse_args()
 
-PARTS = ["clock_root", "clock_gated", "flop", "logic", "leakage"]
+PARTS = ["clock_root", "clock_gated", "flop", "logic", "leakage", "spare"]
 EXCLUDED = ["stage", "stage_clock", "port"]
 GROUPS = ["counted", "macro"] + PARTS + EXCLUDED
 OPERATIONS = ["add", "sub", "mul", "cmp", "load", "config", "reserved"]
@@ -23,7 +23,8 @@ LABELS = {
     "clock_gated": "clock gates and their branches",
     "flop": "flops",
     "logic": "logic",
-    "leakage": "leakage of the counted cells",
+    "leakage": "leakage of the counted cells, spares apart",
+    "spare": "spare cells",
     "counted": "counted total",
     "stage": "load-data stage, excluded",
     "stage_clock": "its clock buffers, excluded",
@@ -90,9 +91,10 @@ for run in runs:
         sys.exit(f"power ratios: FAIL {run} groups add up to {parts:.6f} mW, the counted total is "
                  f"{power[run]['counted']:.6f} mW")
     placed = sum(cells[run][name] for name in PARTS if name != "leakage")
-    if placed != cells[run]["counted"] or cells[run]["leakage"] != cells[run]["counted"]:
+    working = cells[run]["counted"] - cells[run]["spare"]
+    if placed != cells[run]["counted"] or cells[run]["leakage"] != working:
         sys.exit(f"power ratios: FAIL {run} groups hold {placed} cells and leakage {cells[run]['leakage']}, "
-                 f"the counted total {cells[run]['counted']}")
+                 f"the counted total {cells[run]['counted']} with {cells[run]['spare']} spare cells")
     if len(macros.setdefault(run, [])) != cells[run]["macro"]:
         sys.exit(f"power ratios: FAIL {run} lists {len(macros[run])} of its {cells[run]['macro']} macros")
     unknown = sorted({master for _, master in macros[run] if master not in estimates})

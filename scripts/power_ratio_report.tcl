@@ -217,7 +217,7 @@ if {[llength $strays]} {
 # switching power of a net is its driver's, so a clock pin's capacitance is counted with the clock tree
 # and the flop keeps only its own internal clock power.
 set scene [sta::cmd_scene]
-set groups {counted clock_root clock_gated flop logic leakage stage stage_clock port macro}
+set groups {counted clock_root clock_gated flop logic leakage spare stage stage_clock port macro}
 foreach group $groups {
   set sum($group) 0.0
   set cells($group) 0
@@ -245,6 +245,12 @@ foreach inst [get_cells *] {
     continue
   }
 
+  # Spare cells draw leakage alone, which stays on a line of its own.
+  if {[string match spare_* $name]} {
+    set sum(spare) [expr {$sum(spare) + $power}]
+    incr cells(spare)
+    continue
+  }
   if {[dict exists $clock_group $name]} {
     set part [dict get $clock_group $name]
   } elseif {[$master isSequential]} {

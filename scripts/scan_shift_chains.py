@@ -89,7 +89,10 @@ def from_port(net, port, depth=0):
     return False
 
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName() in kinds.flop_bits]
+# Spare flops have their inputs and clock tied and join no chain.
+registers = [inst for inst in block.getInsts() if inst.getMaster().getName() in kinds.flop_bits]
+flops = [inst for inst in registers if not inst.getName().startswith("spare_")]
+print(f"scan chains: {len(registers) - len(flops)} spare flops left out")
 first_stage = [inst for inst in flops
                if inst.findITerm("D") is not None and from_port(inst.findITerm("D").getNet(), arguments.reset)]
 if len(first_stage) != 1:

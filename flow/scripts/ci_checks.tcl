@@ -35,7 +35,27 @@ utl::redirectStringBegin
 check_setup -verbose {*}$checks
 set messages [utl::redirectStringEnd]
 puts -nonewline $messages
-if {[string trim $messages] ne ""} {
+
+# Spare flops have their clock pins tied, so the unclocked-pin list may hold them, and nothing else.
+set kept {}
+set spares 0
+set in_unclocked 0
+foreach line [split $messages "\n"] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set in_unclocked 1
+    continue
+  }
+  if {$in_unclocked && [regexp {^  spare_[a-z_]+_\d+_flop/CLK$} $line]} {
+    incr spares
+    continue
+  }
+  set in_unclocked [expr {$in_unclocked && [string match "  *" $line]}]
+  lappend kept $line
+}
+if {$spares} {
+  puts "CHECK note: $spares spare flops with tied clock pins left out of the unclocked pins"
+}
+if {[string trim [join $kept "\n"]] ne ""} {
   fail "[file tail $sdc]: check_setup is not clean"
 }
 

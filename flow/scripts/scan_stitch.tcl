@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 set chains $::env(DFU_SCAN_CHAINS)
 set limit $::env(DFU_SCAN_CHAIN_LENGTH)
 
+# Spare flops (spare_*) have a tied clock and must never join a chain.
 proc is_scan_flop {inst} {
-  return [string match SDFH* [[$inst getMaster] getName]]
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc is_repeater {inst} {
@@ -90,21 +91,28 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [centre $inst] x y
-  set members [expr {$inst eq [lindex $synchronizer 0] ? $synchronizer : [list $inst]}]
-  set group_x $x
-  set group_y $y
+  set unit [dict create name [$inst getName] x $x y $y group [$inst getName] group_x $x group_y $y]
+  dict set unit members [expr {$inst eq [lindex $synchronizer 0] ? $synchronizer : [list $inst]}]
   if {$by_leaf} {
-    lassign [dict get $group_sum [[[$inst findITerm CLK] getNet] getName]] count x_sum y_sum
-    set group_x [expr {$x_sum / $count}]
-    set group_y [expr {$y_sum / $count}]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    lassign [dict get $group_sum $leaf] count x_sum y_sum
+    dict set unit group $leaf
+    dict set unit group_x [expr {$x_sum / $count}]
+    dict set unit group_y [expr {$y_sum / $count}]
   }
-  set group [expr {$by_leaf ? [[[$inst findITerm CLK] getNet] getName] : [$inst getName]}]
-  lappend units [list $group_x $y [$inst getName] $members $group_y $group $x]
+  lappend units $unit
 }
-set units [lsort -integer -index 0 [lsort -index 2 $units]]
+
+# lsort is stable, so units equal in the field keep the order of an earlier sort.
+proc sort_units {units field args} {
+  set keyed [lmap unit $units {list [dict get $unit $field] $unit}]
+  return [lmap pair [lsort {*}$args -index 0 $keyed] {lindex $pair 1}]
+}
+
+set units [sort_units [sort_units $units name] group_x -integer]
 set total 0
 foreach unit $units {
-  incr total [llength [lindex $unit 3]]
+  incr total [llength [dict get $unit members]]
 }
 set length [expr {($total + $chains - 1) / $chains}]
 if {$length > $limit} {
@@ -116,7 +124,7 @@ set strip {}
 set count 0
 foreach unit $units {
   lappend strip $unit
-  incr count [llength [lindex $unit 3]]
+  incr count [llength [dict get $unit members]]
   if {$count >= ($total * ([llength $strips] + 1) + $chains - 1) / $chains} {
     lappend strips $strip
     set strip {}
@@ -168,9 +176,9 @@ proc nearest_runs {units} {
   set result {}
   set index 0
   while {$index < [llength $units]} {
-    set group [lindex $units $index 5]
+    set group [dict get [lindex $units $index] group]
     set run {}
-    while {$index < [llength $units] && [lindex $units $index 5] eq $group} {
+    while {$index < [llength $units] && [dict get [lindex $units $index] group] eq $group} {
       lappend run [lindex $units $index]
       incr index
     }
@@ -179,12 +187,14 @@ proc nearest_runs {units} {
       set run [lrange $run 1 end]
     }
     while {[llength $run]} {
-      lassign [lindex $result end] - last_y - - - - last_x
+      set last [lindex $result end]
+      set last_x [dict get $last x]
+      set last_y [dict get $last y]
       set best 0
       set best_distance 1e18
       for {set candidate 0} {$candidate < [llength $run]} {incr candidate} {
-        lassign [lindex $run $candidate] - y - - - - x
-        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        set unit [lindex $run $candidate]
+        set distance [expr {abs([dict get $unit x] - $last_x) + abs([dict get $unit y] - $last_y)}]
         if {$distance < $best_distance} {
           set best $candidate
           set best_distance $distance
@@ -200,21 +210,21 @@ proc nearest_runs {units} {
 set report [open $::env(REPORTS_DIR)/[expr {$by_leaf ? "scan_chains_tree.txt" : "scan_chains.txt"}] w]
 set index 0
 foreach strip $strips {
-  set middle [lindex $strip [expr {[llength $strip] / 2}] 0]
+  set middle [dict get [lindex $strip [expr {[llength $strip] / 2}]] group_x]
   set west {}
   set east {}
   foreach unit $strip {
-    if {[lindex $unit 0] < $middle} {
+    if {[dict get $unit group_x] < $middle} {
       lappend west $unit
     } else {
       lappend east $unit
     }
   }
-  set north [lsort -integer -index 4 [lsort -integer -index 1 $west]]
-  set south [lsort -integer -decreasing -index 4 [lsort -integer -decreasing -index 1 $east]]
+  set north [sort_units [sort_units $west y -integer] group_y -integer]
+  set south [sort_units [sort_units $east y -integer -decreasing] group_y -integer -decreasing]
   set order {}
   foreach unit [nearest_runs [concat $north $south]] {
-    lappend order {*}[lindex $unit 3]
+    lappend order {*}[dict get $unit members]
   }
 
   set net [scan_in_net [$block findBTerm "scan_in\[$index\]"]]
