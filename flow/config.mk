@@ -56,9 +56,9 @@ export POST_GLOBAL_PLACE_TCL = $(DFU_FLOW)/scripts/post_global_place.tcl
 export DFU_SCAN_CHAINS = 16
 export DFU_SCAN_CHAIN_LENGTH = 400
 
-# Spare groups are laid so that each cell has one within the reach, less 2 um for the spread of a group once
-# legalized, and a spare flop within the flop reach.
-export DFU_SPARE_REACH = 13
+# Spare groups are laid so that each cell has one within the reach, 1.15 um inside the rule of 15 um for the
+# spread of a group once legalized (0.9 um seen), and a spare flop within the flop reach.
+export DFU_SPARE_REACH = 13.85
 export DFU_SPARE_FLOP_REACH = 28
 export POST_RESIZE_TCL = $(DFU_FLOW)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(DFU_FLOW)/scripts/supply_connect.tcl

@@ -97,7 +97,12 @@ if {[llength $loaded]} {
 # CLOCKED REGISTERS
 set clock_pins [dict create]
 set unclocked 0
+set spares 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || abs($arrival) > 1e6} {
     incr unclocked
@@ -105,7 +110,7 @@ foreach pin [all_registers -clock_pins] {
   }
   dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
 }
-note "registers with a clock arrival: [dict size $clock_pins], without: $unclocked"
+note "registers with a clock arrival: [dict size $clock_pins], without: $unclocked, spare flops with a tied clock: $spares"
 if {$unclocked} {
   fail "$unclocked register clock pins have no clock arrival"
 }
@@ -119,7 +124,8 @@ foreach inst [$block getInsts] {
 }
 set flops {}
 foreach cell [all_registers -cells] {
-  if {$cell ni $macros && ![string match ICG* [get_property $cell ref_name]]} {
+  if {$cell ni $macros && ![string match ICG* [get_property $cell ref_name]]
+      && ![string match spare_* [get_full_name $cell]]} {
     lappend flops $cell
   }
 }

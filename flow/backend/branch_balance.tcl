@@ -35,10 +35,12 @@ proc earliest {pins} {
   return $low
 }
 
-# The register-file macros count as registers to the timer, and their clock pins sit ahead on purpose.
+# The register-file macros count as registers to the timer, and their clock pins sit ahead on purpose. Spare
+# flops have their clock tied.
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  if {![string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]
+      && ![string match spare_* [get_full_name $pin]]} {
     lappend register_pins $pin
   }
 }

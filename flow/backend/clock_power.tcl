@@ -88,7 +88,13 @@ proc dfu_slews_hold {inst limit} {
 }
 
 # Every register and macro clock pin, with its arrival before any change.
-set ::dfu_clock_sinks [all_registers -clock_pins]
+# Spare flops have their clock tied and no arrival.
+set ::dfu_clock_sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    lappend ::dfu_clock_sinks $pin
+  }
+}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] \
                -filter "name == rclk || name == wclk"] {
   lappend ::dfu_clock_sinks $pin
@@ -154,6 +160,19 @@ proc dfu_sinks_hold {} {
 proc dfu_resize {inst master} {
   replace_cell [$inst getName] $master
   dfu_reestimate [list $inst]
+}
+
+proc dfu_put_back_chain {chain originals taken} {
+  foreach removal [lreverse $taken] {
+    lassign $removal inst input_net output_net load
+    [$inst findITerm A] connect $input_net
+    $load disconnect
+    $load connect $output_net
+    dfu_reestimate_nets [list $input_net $output_net]
+  }
+  foreach inst $chain master $originals {
+    dfu_resize $inst $master
+  }
 }
 
 # DELAY CHAINS
@@ -267,16 +286,7 @@ foreach entry $chains {
   set late_error [expr {[dfu_arrival $end_pins] - $target}]
   set early_error [expr {[dfu_arrival $end_pins arrival_min_rise] - $target_early}]
   if {abs($late_error) > $tolerance_ps || abs($early_error) > $tolerance_ps || !$slews_hold} {
-    foreach removal [lreverse $taken] {
-      lassign $removal inst input_net output_net load
-      [$inst findITerm A] connect $input_net
-      $load disconnect
-      $load connect $output_net
-      dfu_reestimate_nets [list $input_net $output_net]
-    }
-    foreach inst $chain master $originals {
-      dfu_resize $inst $master
-    }
+    dfu_put_back_chain $chain $originals $taken
     incr chains_kept
     puts [format "clock power: chain of %d before %s left as built (rebuilt: %+.1f ps slow, %+.1f ps fast)" \
             [llength $chain] [$end getName] $late_error $early_error]
@@ -294,16 +304,7 @@ puts "clock power: after the chains, largest clock pin move [dfu_sinks_deviation
 while {![dfu_sinks_hold] && [llength $rebuilt]} {
   lassign [lindex $rebuilt end] chain originals taken end
   set rebuilt [lrange $rebuilt 0 end-1]
-  foreach removal [lreverse $taken] {
-    lassign $removal inst input_net output_net load
-    [$inst findITerm A] connect $input_net
-    $load disconnect
-    $load connect $output_net
-    dfu_reestimate_nets [list $input_net $output_net]
-  }
-  foreach inst $chain master $originals {
-    dfu_resize $inst $master
-  }
+  dfu_put_back_chain $chain $originals $taken
   incr chains_kept
   puts "clock power: chain of [llength $chain] before [$end getName] put back as built, [dfu_spans]"
 }

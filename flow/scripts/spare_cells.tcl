@@ -132,9 +132,9 @@ foreach point [lattice [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 }
 
 # ADDED GROUPS
-# Each further group goes where it reaches the most cells still out of reach, on a grid of bins, and one inside
-# a copy gets its mirror image in the other. Bins count as reached only well inside the reach, and an exact pass
-# below catches what the bins miss.
+# Each further group goes where it reaches the most cells still out of reach, counted in the bins of 2 um that lie
+# wholly within its reach, and one inside a copy gets its mirror image in the other. A group then takes out every
+# cell within its reach, so each round takes out at least the cells that it counted.
 set bin [expr {2 * $dbu}]
 set columns [expr {([$core xMax] - [$core xMin]) / $bin + 1}]
 set rows [expr {([$core yMax] - [$core yMin]) / $bin + 1}]
@@ -151,20 +151,46 @@ foreach inst [$block getInsts] {
     lappend units [list $x $y $unit]
   }
   if {![near_group $x $y $groups $spare_reach]} {
-    set key [expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]
-    incr open($key)
+    lappend open([expr {($x - [$core xMin]) / $bin}],[expr {($y - [$core yMin]) / $bin}]) [list $x $y]
   }
 }
 
-set span [expr {int($spare_reach / $bin)}]
+set span [expr {int($spare_reach / $bin) + 1}]
 set offsets {}
 for {set dx -$span} {$dx <= $span} {incr dx} {
   for {set dy -$span} {$dy <= $span} {incr dy} {
-    if {hypot($dx, $dy) * $bin <= $spare_reach - $bin} {
+    if {hypot(abs($dx) + 0.5, abs($dy) + 0.5) * $bin <= $spare_reach} {
       lappend offsets $dx $dy
     }
   }
 }
+
+# The hook runs inside a procedure of the flow, so the bins are passed by name.
+proc take_reached {bins_name x y origin_x origin_y bin span reach} {
+  upvar 1 $bins_name open
+  set column [expr {($x - $origin_x) / $bin}]
+  set row [expr {($y - $origin_y) / $bin}]
+  for {set dx -$span} {$dx <= $span} {incr dx} {
+    for {set dy -$span} {$dy <= $span} {incr dy} {
+      set key [expr {$column + $dx}],[expr {$row + $dy}]
+      if {![info exists open($key)]} {
+        continue
+      }
+      set left {}
+      foreach cell $open($key) {
+        if {[distance $x $y {*}$cell] > $reach} {
+          lappend left $cell
+        }
+      }
+      if {[llength $left]} {
+        set open($key) $left
+      } else {
+        unset open($key)
+      }
+    }
+  }
+}
+
 set flop 0
 while {[array size open]} {
   set best_count 0
@@ -176,34 +202,30 @@ while {[array size open]} {
       foreach {dx dy} $offsets {
         set key [expr {$column + $dx}],[expr {$row + $dy}]
         if {[info exists open($key)]} {
-          incr count $open($key)
+          incr count [llength $open($key)]
         }
       }
       if {$count > $best_count && ![in_macro $x $y $macros]} {
         set best_count $count
-        set best [list $column $row $x $y]
+        set best [list $x $y]
       }
     }
   }
   if {$best_count == 0} {
     break
   }
-  lassign $best column row x y
-  foreach {dx dy} $offsets {
-    unset -nocomplain open([expr {$column + $dx}],[expr {$row + $dy}])
-  }
+  lassign $best x y
+  take_reached open $x $y [$core xMin] [$core yMin] $bin $span $spare_reach
   set flop [expr {1 - $flop}]
   lappend groups [list added $x $y $flop]
   set mirrored [expr {round(2 * $axis - $y)}]
   if {([inside $x $y $datapath_a] || [inside $x $y $datapath_b]) && ![in_macro $x $mirrored $macros]} {
     lappend groups [list added $x $mirrored $flop]
-    foreach {dx dy} $offsets {
-      unset -nocomplain open([expr {$column + $dx}],[expr {($mirrored - [$core yMin]) / $bin + $dy}])
-    }
+    take_reached open $x $mirrored [$core xMin] [$core yMin] $bin $span $spare_reach
   }
 }
 
-# A cell that the bins missed gets a group at its own place.
+# A cell still out of reach, where every place that reaches it lies over a macro, gets a group at its own place.
 foreach cell $cells {
   lassign $cell x y
   if {![near_group $x $y $groups $spare_reach]} {
