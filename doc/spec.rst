@@ -318,6 +318,42 @@ routed once, where it cut the tree above the gates from 0.699 to 0.563 mW
 but missed hold at FF by 0.045 ps; it is not part of the flow
 (runs/clock_power.rst).
 
+Spare cells
+-----------
+
+Groups of spare cells are spread over the core for late fixes that change
+metal only. Each group holds an INVx1, INVx2, BUFx2 and BUFx4, a NAND2x1,
+NOR2x1, AND2x2, OR2x2, XOR2x1 and XNOR2x1, an AOI22x1 and OAI22x1, a TIEHIx1
+and a TIELOx1, all RVT, and at least every second group an SDFHx1. Each group
+has its own TIELOx1 that ties every spare input, clock pins included. The
+gates, that tie and its net are dont_touch. The flops are not, because the
+tree builder stops on a dont_touch flop. They draw no clock power, and they
+join no scan chain and no gating figure.
+
+The groups are created after global placement by
+``flow/scripts/spare_cells.tcl`` and legalized with the rest of the cells:
+
+- A staggered lattice covers the core, with rows 1.5 reach (20.8 um) apart
+  about the line between the two datapath copies, and points at most
+  sqrt(3) reach apart along a row (21 um across this core). The line lies
+  midway between the centres of the copies' boxes, each box holding the
+  middle 96% of a copy's cells, so a group in one copy has its mirror image
+  in the other. Points over a macro are dropped.
+- Further groups go where they reach the most cells still out of reach, one
+  inside a copy with its mirror image in the other.
+- Each group is named after its copy when it lies in that copy's box, or
+  else after the unit (issue, FPR, checker, completion or load-data stage)
+  with the largest share of its named registers within 28 um.
+- The design reach is 13.85 um, 1.15 um inside the rule below, for the
+  spread of a group once legalized (up to 0.9 um). At 14 um the lattice
+  left 0.09 um of margin on a placed database, at 13.85 um 0.6 um.
+
+The rule is that every function cell lies within 15 um of a group that holds
+every kind of gate, each gate of that group counted, and within 30 um of a
+spare flop, both as straight-line distances between cell centres.
+``make spares`` reports the count by kind and region and both distances, and
+fails when a rule is broken.
+
 Leakage recovery
 ----------------
 

@@ -96,19 +96,23 @@ $(BE_RESULTS)/5_2_route_drt.odb: $(BE_STAMPS)/route.hash
 # Each mode's slack is read before and after in sessions of its own, on the stage's SPEF. Hold at FF must end
 # at least BE_REPAIR_HOLD_TARGET in both modes, and setup at SS within BE_REPAIR_SETUP_ALLOWANCE of its figure
 # before.
+# Where the twins leave hold under the target in either mode, an ECO round repairs hold with buffers on the
+# applied database and routes only the nets that it changed. Its result is extracted in a session of its own
+# and timed again, and setup at SS must then end at BE_REPAIR_SETUP_FLOOR or more.
 BE_REPAIR_HOLD_MARGIN := 12
 BE_REPAIR_HOLD_TARGET := 10
 BE_REPAIR_SETUP_GUARD := 20
 BE_REPAIR_SETUP_ALLOWANCE := 1.0
+BE_REPAIR_SETUP_FLOOR := 13.2
 BE_OBJECTS := $(BE_WORK)/objects/asap7/dfu/base
 BE_REPAIR_LOG := $(BE_WORK)/post_route_repair
 BE_REPAIR_SLACK = $(BE_ORFS) RUN_SCRIPT=$(abspath flow/backend/mode_slack.tcl) \
 	RUN_LOG_NAME_STEM=5_2_route_repair_$${mode}_$(1) DFU_SLACK_MODE=$$mode DFU_SLACK_LABEL=$(1) \
-	DFU_SLACK_ODB=$(2) DFU_SLACK_SPEF=$(BE_OBJECTS)/post_route_repair.spef
+	DFU_SLACK_ODB=$(2) DFU_SLACK_SPEF=$(or $(3),$(BE_OBJECTS)/post_route_repair.spef)
 
 $(BE_STAMPS)/repair.hash: FORCE | $(BE_RESULTS)/5_2_route_drt.odb
 	$(call stamp,$(BE_RESULTS)/5_2_route_drt.odb $(BE_SETTINGS) flow/backend/post_route_repair.tcl \
-		flow/backend/post_route_apply.tcl flow/backend/mode_slack.tcl)
+		flow/backend/post_route_apply.tcl flow/backend/mode_slack.tcl flow/backend/eco_round.tcl)
 
 $(BE_RESULTS)/5_route.odb: $(BE_STAMPS)/repair.hash
 	rm -f $(BE_RESULTS)/5_2_route.odb
@@ -122,17 +126,76 @@ $(BE_RESULTS)/5_route.odb: $(BE_STAMPS)/repair.hash
 		|| { tail -20 $(BE_REPAIR_LOG)_apply.log; exit 1; }
 	@grep -h '^post-route repair:' $(BE_REPAIR_LOG).log $(BE_REPAIR_LOG)_apply.log
 	@test -s $(BE_RESULTS)/5_2_route.odb || { echo "post-route repair wrote no database"; exit 1; }
+	@rm -f $(BE_REPAIR_LOG)_hold_short
 	@failed=0; for mode in func shift; do \
 		$(call BE_REPAIR_SLACK,before,$(BE_RESULTS)/5_2_route_drt.odb) run \
 			> $(BE_REPAIR_LOG)_$${mode}_before.log 2>&1 || failed=1; \
 		floor=$$(sed -n "s/^post-route repair: $$mode before, setup slow \([-0-9.]*\) ps.*/\1/p" \
 			$(BE_REPAIR_LOG)_$${mode}_before.log | awk '{print $$1 - $(BE_REPAIR_SETUP_ALLOWANCE)}'); \
 		test -n "$$floor" || { echo "post-route repair: FAIL no $$mode setup figure before repair"; failed=1; }; \
+		after=$(BE_REPAIR_LOG)_$${mode}_after.log; \
 		$(call BE_REPAIR_SLACK,after,$(BE_RESULTS)/5_2_route.odb) DFU_SLACK_HOLD_FLOOR=$(BE_REPAIR_HOLD_TARGET) \
-			DFU_SLACK_SETUP_FLOOR=$$floor run > $(BE_REPAIR_LOG)_$${mode}_after.log 2>&1 || failed=1; \
-		grep -h '^post-route repair:' $(BE_REPAIR_LOG)_$${mode}_before.log $(BE_REPAIR_LOG)_$${mode}_after.log; \
+			DFU_SLACK_SETUP_FLOOR=$$floor run > $$after 2>&1 \
+			|| if grep -q "^post-route repair: $$mode after, " $$after && grep -q "^post-route repair: FAIL $$mode hold" $$after \
+				&& ! grep -q "^post-route repair: FAIL $$mode setup" $$after; then touch $(BE_REPAIR_LOG)_hold_short; \
+			else failed=1; fi; \
+		grep -h '^post-route repair:' $(BE_REPAIR_LOG)_$${mode}_before.log $$after; \
 	done; test $$failed -eq 0
+	@if test -e $(BE_REPAIR_LOG)_hold_short; then \
+		echo "post-route repair: hold under $(BE_REPAIR_HOLD_TARGET) ps after the twins, ECO round with buffers"; \
+		mv $(BE_RESULTS)/5_2_route.odb $(BE_RESULTS)/5_2_route_apply.odb || exit 1; \
+		$(BE_ORFS) RUN_SCRIPT=$(abspath flow/backend/eco_round.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_round \
+			DFU_ECO_ODB=$(BE_RESULTS)/5_2_route_apply.odb DFU_ECO_SPEF=$(BE_OBJECTS)/post_route_repair.spef \
+			DFU_ECO_HOLD_MARGIN=$(BE_REPAIR_HOLD_MARGIN) DFU_ECO_SETUP_MARGIN=$(BE_REPAIR_SETUP_FLOOR) \
+			DFU_ECO_OUT=$(BE_RESULTS)/5_2_route.odb run > $(BE_REPAIR_LOG)_round.log 2>&1 \
+			|| { grep '^eco round:' $(BE_REPAIR_LOG)_round.log; tail -20 $(BE_REPAIR_LOG)_round.log; exit 1; }; \
+		grep '^eco round:' $(BE_REPAIR_LOG)_round.log; \
+		test -s $(BE_RESULTS)/5_2_route.odb || { echo "eco round: FAIL no database written"; exit 1; }; \
+		$(BE_ORFS) RUN_SCRIPT=$(abspath flow/backend/eco_round.tcl) RUN_LOG_NAME_STEM=5_2_route_eco_extract \
+			DFU_ECO_ODB=$(BE_RESULTS)/5_2_route.odb DFU_ECO_EXTRACT=$(BE_OBJECTS)/eco_round.spef run \
+			> $(BE_REPAIR_LOG)_round_extract.log 2>&1 || { tail -20 $(BE_REPAIR_LOG)_round_extract.log; exit 1; }; \
+		failed=0; for mode in func shift; do \
+			$(call BE_REPAIR_SLACK,round,$(BE_RESULTS)/5_2_route.odb,$(BE_OBJECTS)/eco_round.spef) \
+				DFU_SLACK_HOLD_FLOOR=$(BE_REPAIR_HOLD_TARGET) DFU_SLACK_SETUP_FLOOR=$(BE_REPAIR_SETUP_FLOOR) run \
+				> $(BE_REPAIR_LOG)_$${mode}_round.log 2>&1 || failed=1; \
+			grep -h '^post-route repair:' $(BE_REPAIR_LOG)_$${mode}_round.log; \
+		done; test $$failed -eq 0; \
+	fi
 	$(BE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO ROUND
+# A round on any routed database: ECO_EDITS names a Tcl file of edits, or ECO_HOLD_MARGIN (ps) asks for hold
+# repair with buffers, which keeps setup at ECO_SETUP_MARGIN. Each mode's slack is read on ECO_SPEF before the
+# round and on the result's own extraction after it.
+ECO_OUT ?= $(BE_WORK)/eco_round/eco_round.odb
+ECO_SETUP_MARGIN ?= $(BE_REPAIR_SETUP_FLOOR)
+ECO_WORK = $(patsubst %/,%,$(dir $(abspath $(ECO_OUT))))
+ECO_ORFS = $(BE_LOCK) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BE_CONFIG) WORK_HOME=$(BE_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BE_DONT_USE)'
+ECO_SLACK = $(ECO_ORFS) RUN_SCRIPT=$(abspath flow/backend/mode_slack.tcl) RUN_LOG_NAME_STEM=eco_round_$${mode}_$(1) \
+	DFU_SLACK_MODE=$$mode DFU_SLACK_LABEL=$(1) DFU_SLACK_ODB=$(2) DFU_SLACK_SPEF=$(3) run \
+	> $(ECO_WORK)/$${mode}_$(1).log 2>&1
+
+.PHONY: eco-round
+eco-round:
+	@test -s "$(ECO_ODB)" && test -s "$(ECO_SPEF)" \
+		|| { echo "eco round: FAIL ECO_ODB and ECO_SPEF must name a routed database and its SPEF"; exit 1; }
+	mkdir -p $(ECO_WORK)
+	$(ECO_ORFS) RUN_SCRIPT=$(abspath flow/backend/eco_round.tcl) RUN_LOG_NAME_STEM=eco_round \
+		DFU_ECO_ODB=$(abspath $(ECO_ODB)) DFU_ECO_SPEF=$(abspath $(ECO_SPEF)) \
+		$(if $(ECO_EDITS),DFU_ECO_EDITS=$(abspath $(ECO_EDITS))) \
+		$(if $(ECO_HOLD_MARGIN),DFU_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DFU_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) \
+		DFU_ECO_OUT=$(abspath $(ECO_OUT)) run > $(ECO_WORK)/eco_round.log 2>&1 \
+		|| { grep '^eco round:' $(ECO_WORK)/eco_round.log; tail -20 $(ECO_WORK)/eco_round.log; exit 1; }
+	@grep '^eco round:' $(ECO_WORK)/eco_round.log
+	$(ECO_ORFS) RUN_SCRIPT=$(abspath flow/backend/eco_round.tcl) RUN_LOG_NAME_STEM=eco_round_extract \
+		DFU_ECO_ODB=$(abspath $(ECO_OUT)) DFU_ECO_EXTRACT=$(ECO_WORK)/eco_round.spef run \
+		> $(ECO_WORK)/eco_round_extract.log 2>&1 || { tail -20 $(ECO_WORK)/eco_round_extract.log; exit 1; }
+	@failed=0; for mode in func shift; do \
+		$(call ECO_SLACK,before,$(abspath $(ECO_ODB)),$(abspath $(ECO_SPEF))) || failed=1; \
+		$(call ECO_SLACK,after,$(abspath $(ECO_OUT)),$(ECO_WORK)/eco_round.spef) || failed=1; \
+		grep -h '^post-route repair:' $(ECO_WORK)/$${mode}_before.log $(ECO_WORK)/$${mode}_after.log; \
+	done; test $$failed -eq 0
 
 # FILL, REPORT AND GDS
 gds: $(BE_RESULTS)/6_final.gds
@@ -220,7 +283,7 @@ hold-buffers:
 # From a clean checkout: synthesis to GDS, the views, then the sign-off command, the views read back against
 # its figures, the timing record, and the project's own checks on the final layout. Every step runs, and the target fails if any of them did.
 SIGNOFF_OUT := $(abspath $(BUILD))/signoff_full
-SIGNOFF_OWN_ODB := copies gating vt
+SIGNOFF_OWN_ODB := copies gating vt spares
 SIGNOFF_OWN_NETLIST := fourstate-netlist scan-shift power-ratios upset-netlist
 
 signoff: views
