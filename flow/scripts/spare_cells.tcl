@@ -314,7 +314,7 @@ foreach group $groups {
   dict incr counts $region
   set prefix [format "spare_%s_%02d" $region [dict get $counts $region]]
   set tie [odb::dbInst_create $block [spare_master TIELOx1] ${prefix}_tie]
-  set net [odb::dbNet_create $block ${prefix}_tie]
+  set net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $net
   set members [list $tie]
   foreach {kind cell} $spare_kinds {
