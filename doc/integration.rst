@@ -128,6 +128,20 @@ The chain order is in the final netlist, and the test tool must read it from
 there. ``make scan-shift`` shifts a pattern through every chain of the final
 netlist.
 
+Spare cells
+-----------
+
+From release 1.2 on, groups of spare cells lie over the core for fixes that
+change metal only: inverters and buffers of two drives, two-input NAND,
+NOR, AND, OR, XOR and XNOR gates, AOI22 and OAI22, tie cells, and a scan
+flop in at least every second group, all RVT and named ``spare_*``. Every
+input, the flops' clock pins included, is tied low by the group's own tie
+cell, and the outputs are open. The flops are on no scan chain, draw no
+clock power and are left out of the gating figure. The specification's
+section on spare cells gives the groups' places and the reach rule. A fix
+must take the dont_touch mark off a gate and its tie net before it
+reconnects them.
+
 Power
 -----
 
@@ -153,7 +167,8 @@ each register-file macro, estimate      3          3            3
 ======================================  =========  ===========  ===========
 
 The load-data line holds the stage's own cells, its clock buffers and its port
-buffers. Idle is 5.6% and the quarter load 38.8% of full load, against the
+buffers. From release 1.2 on, the spare cells' power, leakage alone, stands on
+a line of its own and is counted; release 1.1 has no spare cells. Idle is 5.6% and the quarter load 38.8% of full load, against the
 specification's 15% and 40%.
 
 The static drop analysis feeds each rail on the M9 straps at points 50 um

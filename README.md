@@ -6,11 +6,34 @@ mainframe processor. It executes add, subtract, multiply and compare on IEEE
 datapath. A checker compares the copies on every packet, and a mismatch
 restores the register file from its checkpoint and replays from the issue
 queue. The block is one flat hard macro, `dfu`, on ASAP7 at 800 MHz, with about
-58,000 placed standard cells and four register-file macros.
+56,000 placed standard cells and four register-file macros.
 
 ![Final layout of dfu: datapath copy B (blue, north), copy A (red, south), FPR file (light green), issue (dark green, west), completion (orange, east), checker (purple), load-data stage (yellow, north edge), clock and repair buffers (grey), register-file macros (dark grey, corners)](doc/images/final.png)
 
-**Status: signed off; release 1.1 is commit a04ad2a.** Release 1.1 adds a
+**Status: signed off; release 1.1 is commit a04ad2a. Release 1.2 is not
+made yet.** The work toward it is in the flow, but no run of it has reached
+sign-off:
+
+- Spare cells. 46 groups of 15 or 16 cells (inverters, buffers, two-input
+  gates, AOI22, OAI22, tie cells and a scan flop in every second group) are
+  placed after global placement, mirrored between the datapath copies, and
+  `make spares` checks their reach (the specification's section on spare
+  cells, runs/spare_cells.rst).
+- An ECO round (`make eco-round`, runs/eco_round.rst) edits or repairs a
+  routed database and routes only what it changed. The repair stage after
+  routing calls it with buffers where threshold-voltage twins leave hold
+  under 10 ps.
+- A metal-only rehearsal (`make eco-rehearsal`, `signoff/dfu_eco.toml`)
+  connects spare buffers into hold paths and routes the changed nets on M5
+  and below with every other net held. On a fixture of release 1.1's
+  database its third attempt still left five corner-spacing markers, so it
+  fails there, and it has not run on a database with the flow's spares.
+- A clean-checkout `make signoff` of commit bfddf24 routed the design with
+  its spares (runs/release_1_2.rst), but its tie nets carried their tie
+  cells' names, which a Verilog netlist cannot hold. Commit d6f168b renames
+  them and has not been run through the back end.
+
+Release 1.1 adds a Release 1.1 adds a
 repair stage after routing, scan chains stitched again after the clock tree
 by leaf clock net, and a cut in the clock tree's fixed power. `make signoff`
 ran on a clean checkout of commit 47219ba and failed sign-off's routing, DRC
@@ -98,13 +121,24 @@ a hierarchy does not apply: the block is one level.
   clock pins, and the 53 registers behind no gate with their chain of 11
   delay buffers. A larger cut needs those behind a clock gate in the RTL,
   which this release does not change (runs/release_1_1.rst).
-- Repair after routing swaps threshold-voltage twins and routes nothing
-  again. A scan hop whose hold buffers are RVT already can only take a
-  slower launching register; a hop that needs more stays under the margin,
-  is listed by the stage, and fails the flow. Buffer insertion with an
-  incremental detailed route was tried and dropped: the router treated the
-  whole routed design as new (598,523 violations at 30% of its first pass,
-  19.3 GB).
+- Release 1.2 is open. The clean run of commit bfddf24 failed sign-off and
+  the own checks that read its netlist, because each spare group's tie net
+  had its tie cell's name (renamed in d6f168b, not yet run through the back
+  end). It also failed on three figures that the rename will not change:
+  one net in copy A, a BUFx10 with 123 loads, 46 ps over the slew limit
+  after routing; the clock slew at TT, 61.1 ps at three registers against
+  60 ps; and the spare reach, 15.48 um at seven cells of the north edge
+  against 15 um (runs/release_1_2.rst, runs/spare_cells.rst).
+- The ECO round works on the routed database but costs about as much as a
+  whole detailed route: each router pass covers the whole die, at about
+  20 GB, however few nets changed (runs/eco_round.rst). The repair stage's
+  path through the round has not run, since the twins sufficed on every
+  routed database so far.
+- The metal-only rehearsal holds M6 and above, but its router does not see
+  the corner-spacing rule against the held wires, and on a fixture of
+  release 1.1's database its third attempt still left five markers on
+  rerouted nets. It has not passed, and `signoff/dfu_eco.toml` has not run
+  on its result.
 - The chains follow the leaf clock nets, so the scan hops add up to 26.4 mm
   on the placed estimate, against 11.0 mm when they followed placement
   alone; global routing reads 13.6 mm more wire than release 1.0.
@@ -142,7 +176,10 @@ KLayout and Python 3. The Murphi models need the Debian package `rumur`.
 | `make views` | the hand-off views: GDS, LEF, Liberty for both modes at SS and FF, netlist, SPEF and the SDC of each mode at SS and FF |
 | `make views-check` | each view read back by the tool that uses it (`views-check-selftest` damages each once) |
 | `make timing-record` | the final layout's worst paths by interface group, both modes at SS and FF |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run, the views read back against it, the timing record and the own checks (scan shift, four-state reset, copies, gating, Vt share, power ratios, netlist upsets, clock report, floorplan); outside CI, two to three hours |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off run, the views read back against it, the timing record and the own checks (scan shift, four-state reset, copies, gating, Vt share, spare cells, power ratios, netlist upsets, clock report, floorplan); outside CI. On the 15-core machine of the release 1.1 run, with 8 threads a stage, it took 2 hours 20 minutes, 77 of them in detailed routing; on another machine a clean run of release 1.1 took 330 minutes, about three hours of them in detailed routing |
+| `make spares` | spare cells of a database (`NETLIST`) by kind and region, and the largest distance from any cell to a full group and to a spare flop |
+| `make eco-round` | one ECO round on a routed database (`ECO_ODB`, `ECO_SPEF`, `ECO_EDITS` or `ECO_HOLD_MARGIN`, `ECO_OUT`), each mode timed before and after |
+| `make eco-rehearsal` | the metal-only rehearsal on the final database, with its own final report and GDS, for `signoff run signoff/dfu_eco.toml` |
 | `make model` | the Murphi retry and port models (outside CI) |
 | `make formal` | SEC-DED and checker proofs |
 | `make formal-mutants` | proofs that the two surviving mutants change no port |
