@@ -346,7 +346,10 @@ The groups are created after global placement by
   with the largest share of its named registers within 28 um.
 - The design reach is 13.85 um, 1.15 um inside the rule below, for the
   spread of a group once legalized (up to 0.9 um). At 14 um the lattice
-  left 0.09 um of margin on a placed database, at 13.85 um 0.6 um.
+  left 0.09 um of margin on a placed database, at 13.85 um 0.6 um. That
+  margin did not hold to the final database of the first routed run, where
+  seven cells on the north edge lie up to 15.48 um away
+  (runs/spare_cells.rst).
 
 The rule is that every function cell lies within 15 um of a group that holds
 every kind of gate, each gate of that group counted, and within 30 um of a

@@ -103,10 +103,13 @@ None of the 272 changed nets still had wires when the round came to
 destroy them, since the buffer insertion had already taken them off. The
 136 buffers were legalized with every other cell locked (largest move
 1.7 um, no failure). Pin access took 4.9 minutes. The run was then ended
-from outside at 21:41, 60 minutes in, by a SIGTERM that came from neither
-the round nor its make target (``Terminated``, make ``Error 143``), while
-the router was 80% through its second pass. It wrote no database, and the
-extraction and the timing after the round did not run.
+at 21:41, 60 minutes in, while the router was 80% through its second pass:
+a guard of the release run beside it stopped the largest other job when
+less than 5 GB of memory was left (``Terminated``, make ``Error 143``). It
+wrote no database, and the extraction and the timing after the round did
+not run. A second run on 8 threads, from the committed target, ended the
+same way at 23:18 in its second pass; its first pass took 12.9 minutes to
+the same 522 violations, at a peak of 22.0 GB.
 
 The router's passes beside those of the flow's whole route of the same
 database:
