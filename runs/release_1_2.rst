@@ -100,7 +100,8 @@ The own checks of ``make signoff`` on the same database:
 
 Stage times of that run (wall clock, 8 threads, with other jobs on the
 machine): synthesis to placement 16 minutes, the tree stage and global
-routing 11 minutes, detailed routing 88 minutes.
+routing 11 minutes, detailed routing 88 minutes, and the whole ``make
+signoff`` from 20:59 to 23:38, 2 hours 39 minutes.
 
 Items from the review of release 1.1
 ------------------------------------
