@@ -138,27 +138,49 @@ three passes the kept wires are fixed, so violations against them can only
 be repaired from the fourth pass on. On 4 threads the round would have
 needed more than the 82 minutes of the flow's whole route on 8.
 
-Slack before the round, read by ``flow/backend/mode_slack.tcl`` in the
-flow's repair stage on the same wires (``post_route_repair.spef``):
+A third run, from the committed target on 8 threads at 23:19, on the same
+database and margin, went through with nothing else large beside it::
 
-=======  ==================  =================  ===============
-Mode     setup SS            hold FF            after the round
-=======  ==================  =================  ===============
-func     +14.16 ps           +12.23 ps          not measured
-shift    +870.75 ps          +15.54 ps          not measured
-=======  ==================  =================  ===============
+    make eco-round NUM_CORES=8 ECO_HOLD_MARGIN=15 ECO_ODB=.../6_final.odb ECO_SPEF=.../6_final.spef ECO_OUT=...
 
-The resizer's own view after the repair, with the new nets estimated from
-placement, was +15.00 ps of hold at FF and +14.16 ps of setup at SS.
+    eco round: 136 cells added, 0 resized, 0 moved, 0 removed
+    eco round: 272 nets changed, 0 wires destroyed, 274 nets to route
+    eco round: router run 1, violations after each pass: 522, 350, 349, 2, 0
+    eco round: 62510 fill cells placed
+    eco round: 0 route violations, peak memory 23.8 GB, 48.2 minutes
+
+=====  ==========================  ========================
+Pass   round, 8 threads            whole route, 8 threads
+=====  ==========================  ========================
+0      522 (12.9 min)              17,176 (17.7 min)
+1      350 (13.8 min)              2,497 (22.1 min)
+2      349 (6.5 min)               1,788
+3      2                           41
+4      0 (router 42.1 min,         5, 1, 1, 0 (82 min,
+       23.8 GB peak)               21.1 GB)
+=====  ==========================  ========================
+
+The detailed route of the round took half the whole route's time, at the
+same memory, and the round 48 minutes in all. Two fewer fill cells went
+back than came out, where the buffers took their sites. The result was
+extracted in a session of its own and each mode timed with its sign-off
+SDC by ``flow/backend/mode_slack.tcl``::
+
+    post-route repair: func before, setup slow 14.16 ps, setup fast 240.65 ps, hold slow 37.54 ps, hold fast 12.23 ps
+    post-route repair: func after, setup slow 13.90 ps, setup fast 240.79 ps, hold slow 38.27 ps, hold fast 14.31 ps
+    post-route repair: shift before, setup slow 870.75 ps, setup fast 1038.20 ps, hold slow 42.15 ps, hold fast 15.54 ps
+    post-route repair: shift after, setup slow 869.86 ps, setup fast 1037.53 ps, hold slow 42.15 ps, hold fast 15.54 ps
+
+Hold at FF rose from 12.23 to 14.31 ps in the functional mode (the resizer
+aimed at 15 ps on estimated wires for the new nets), and setup at SS fell by
+0.26 ps to 13.90 ps, above the 13.2 ps floor. The sign-off command was not
+run on the result, so its DRC, LVS and antenna state after the round are
+not known.
 
 Not run or not checked
 ----------------------
 
-- The round on this design did not finish, so no figure after it exists:
-  no routed result, no router violation count at the end, no extraction
-  and no slack. It was not started again, since a second run would not
-  have ended in the time left and needs about 20 GB beside another
-  whole route.
+- The round's result was not signed off (DRC, LVS, electrical).
 - The round's path through the repair stage (twins short of the target,
   round, extraction, timing) has not run. The path where the twins suffice
   has, and gave the flow's databases byte for byte.

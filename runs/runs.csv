@@ -18,7 +18,8 @@ release_1_0,2026-12-25,0ecd84a,whole make signoff from a clean checkout (SIGNOFF
 release_1_1_first,2026-12-25,47219ba,whole make signoff from a clean checkout (SIGNOFF FAIL: routing min-area and corner spacing, DRC and LVS; the repair stage's database had lost the router's patch wires to extraction),14.1,0.0,12.1,0,0 in the router; 13785 M2 min-area in sign-off,7370.0,55881
 release_1_1,2026-12-25,a04ad2a,make signoff in the same clone moved to a04ad2a; repair stage onward run again (SIGNOFF PASS 28 checks with --record),14.1,0.0,12.1,0,0,7370.0,55881
 dev_1_1_rebuild,2026-12-25,25956fa,make gds on a clean clone (routed database for the ECO round and the rehearsal; repair lines equal to release 1.1's),14.2,0.0,12.2,0,0,,
-eco_round_hold15_first,2026-12-25,bfddf24,ECO round on that database at a hold margin of 15 ps (136 HB4xp67 added; 274 nets to route) stopped in router pass 1 to keep a release run in memory; no database written,,,,,388 at 80% of pass 1,,
+eco_round_hold15_first,2026-12-25,bfddf24,ECO round on the routed database of 25956fa at a hold margin of 15 ps (136 HB4xp67 added; 274 nets to route) stopped twice in router pass 1 to keep a release run in memory; no database written,,,,,388 at 80% of pass 1,,
 spares_first,2026-12-25,984b31e,whole make signoff from a clean checkout; stopped in the clock power step on the spare flops' tied clock pins,,,,,not routed,,
 spares_second,2026-12-25,d2a12e9,whole make signoff from a clean checkout; detailed route killed for memory in pass 2 beside an ECO round trial,,,,0,2184 at 30% of pass 2,,
 spares_third,2026-12-25,bfddf24,whole make signoff from a clean checkout (SIGNOFF FAIL: spare tie nets named as their tie cells stop the netlist checks; one net 46 ps over the slew limit; TT clock slew 61.1 ps),33.7,0.0,12.2,0,0,7442.5,56592
+eco_round_hold15,2026-12-25,372d4d5,ECO round on the routed database of 25956fa at a hold margin of 15 ps (136 HB4xp67; 274 nets routed; passes 522/350/349/2/0; 48 min; 23.8 GB); func hold FF 12.23 to 14.31 ps,13.9,0.0,14.3,,0 in the router,,

@@ -129,11 +129,13 @@ a hierarchy does not apply: the block is one level.
   after routing; the clock slew at TT, 61.1 ps at three registers against
   60 ps; and the spare reach, 15.48 um at seven cells of the north edge
   against 15 um (runs/release_1_2.rst, runs/spare_cells.rst).
-- The ECO round works on the routed database but costs about as much as a
-  whole detailed route: each router pass covers the whole die, at about
-  20 GB, however few nets changed (runs/eco_round.rst). The repair stage's
-  path through the round has not run, since the twins sufficed on every
-  routed database so far.
+- The ECO round routed 136 hold buffers into release 1.1's flow database
+  with no violation in 48 minutes (hold at FF 12.23 to 14.31 ps, setup at SS
+  14.16 to 13.90 ps), but its router passes cover the whole die at about
+  23 GB however few nets changed, half the time of the whole route
+  (runs/eco_round.rst). Its result was not signed off, and the repair
+  stage's path through the round has not run, since the twins sufficed on
+  every routed database so far.
 - The metal-only rehearsal holds M6 and above, but its router does not see
   the corner-spacing rule against the held wires, and on a fixture of
   release 1.1's database its third attempt still left five markers on
