@@ -22,4 +22,4 @@ eco_round_hold15_first,2026-12-25,bfddf24,ECO round on the routed database of 25
 spares_first,2026-12-25,984b31e,whole make signoff from a clean checkout; stopped in the clock power step on the spare flops' tied clock pins,,,,,not routed,,
 spares_second,2026-12-25,d2a12e9,whole make signoff from a clean checkout; detailed route killed for memory in pass 2 beside an ECO round trial,,,,0,2184 at 30% of pass 2,,
 spares_third,2026-12-25,bfddf24,whole make signoff from a clean checkout (SIGNOFF FAIL: spare tie nets named as their tie cells stop the netlist checks; one net 46 ps over the slew limit; TT clock slew 61.1 ps),33.7,0.0,12.2,0,0,7442.5,56592
-eco_round_hold15,2026-12-25,372d4d5,ECO round on the routed database of 25956fa at a hold margin of 15 ps (136 HB4xp67; 274 nets routed; passes 522/350/349/2/0; 48 min; 23.8 GB); func hold FF 12.23 to 14.31 ps,13.9,0.0,14.3,,0 in the router,,
+eco_round_hold15,2026-12-25,0aac180,ECO round on the routed database of 25956fa at a hold margin of 15 ps (136 HB4xp67; 274 nets routed; passes 522/350/349/2/0; 48 min; 23.8 GB); func hold FF 12.23 to 14.31 ps,13.9,0.0,14.3,,0 in the router,,
