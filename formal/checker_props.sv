@@ -53,6 +53,9 @@ module checker_props (
   logic [6:0]  inject_bit0;
   logic [6:0]  inject_bit1;
   logic        inject_double;
+  logic [6:0]  buffer_inject_bit0;
+  logic [6:0]  buffer_inject_bit1;
+  logic        buffer_inject_double;
   logic        ras_hard_error;
   logic        ras_retry;
   logic        ras_ecc_corrected;

@@ -59,6 +59,9 @@ module dfu #(
   logic [6:0]  inject_bit0;
   logic [6:0]  inject_bit1;
   logic        inject_double;
+  logic [6:0]  buffer_inject_bit0;
+  logic [6:0]  buffer_inject_bit1;
+  logic        buffer_inject_double;
   logic        queue_write;
   logic        buffer_write;
   logic        queue_corrected;
@@ -288,6 +291,9 @@ module dfu #(
     .inject_bit0         (inject_bit0),
     .inject_bit1         (inject_bit1),
     .inject_double       (inject_double),
+    .buffer_inject_bit0  (buffer_inject_bit0),
+    .buffer_inject_bit1  (buffer_inject_bit1),
+    .buffer_inject_double (buffer_inject_double),
     .queue_corrected     (queue_corrected),
     .buffer_corrected    (buffer_corrected),
     .ras_hard_error      (ras_hard_error),
@@ -304,9 +310,9 @@ module dfu #(
     .commit        (commit),
     .commit_word   (commit_word),
     .inject_armed  (buffer_inject_armed),
-    .inject_bit0   (inject_bit0),
-    .inject_bit1   (inject_bit1),
-    .inject_double (inject_double),
+    .inject_bit0   (buffer_inject_bit0),
+    .inject_bit1   (buffer_inject_bit1),
+    .inject_double (buffer_inject_double),
     .buffer_write  (buffer_write),
     .cpl_valid     (cpl_valid),
     .cpl_data      (cpl_data),

@@ -42,6 +42,9 @@ module dfu_checker (
   output logic [6:0]     inject_bit0,
   output logic [6:0]     inject_bit1,
   output logic           inject_double,
+  output logic [6:0]     buffer_inject_bit0,
+  output logic [6:0]     buffer_inject_bit1,
+  output logic           buffer_inject_double,
   // RAS
   input  logic           queue_corrected,
   input  logic           buffer_corrected,
@@ -241,7 +244,30 @@ module dfu_checker (
 
   // MEMORY INJECTION
   // The buffer target arms one cycle after the commit, so that the CONFIG's
-  // own completion word is written clean.
+  // own completion word is written clean. Its bit numbers load with the armed
+  // flag, because the word written in that cycle may still take the previous
+  // CONFIG's injection.
+  logic buffer_inject_clk;
+
+  dfu_clock_gate u_gate_buffer_inject (
+    .clk     (clk),
+    .en      (config_pulse | rst),
+    .test_en (scan_en),
+    .gclk    (buffer_inject_clk)
+  );
+
+  always_ff @(posedge buffer_inject_clk) begin
+    if (rst) begin
+      buffer_inject_bit0 <= 7'd0;
+      buffer_inject_bit1 <= 7'd0;
+      buffer_inject_double <= 1'b0;
+    end else begin
+      buffer_inject_bit0 <= inject_bit0;
+      buffer_inject_bit1 <= inject_bit1;
+      buffer_inject_double <= inject_double;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_inject_armed <= 1'b0;
