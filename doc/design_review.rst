@@ -143,8 +143,8 @@ Second round
 Found by the netlist upset test
 -------------------------------
 
-This case came from a test run, not from a review round. Its fix is a patch
-to the frozen RTL, verified but not yet implemented in the layout.
+This case came from a test run, not from a review round. Its fix has been in
+the RTL since the second freeze and in the layout of every release.
 
 .. list-table::
    :header-rows: 1

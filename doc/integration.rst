@@ -90,8 +90,10 @@ Reset
 -----
 
 ``rst_n`` may be driven from any clock domain. It passes a three-stage
-synchronizer and must stay low for at least 4 cycles of ``clk``
-(doc/interface.rst, Reset).
+synchronizer and must stay low for at least 4 cycles of ``clk``. The
+load-data stage drops every beat sampled in internal reset and has no
+back-pressure, so the data cache must not send beats then (IWATE-DFU
+interface, Reset).
 
 Timing budgets
 --------------

@@ -48,11 +48,14 @@ accepted before edge k, less the words taken before edge k, plus one if
 admitted, exactly 128 can be outstanding, and a word taken lets one more
 packet in from the second edge after it. With 127 outstanding and no
 traffic, ``iss_ready`` is high in every other cycle. The sender may drop ``iss_valid`` or
-change ``iss_data`` at any time. The load-data stage has no back-pressure: a
-beat that enters with ``ldb_in_valid`` at edge k leaves on ``ldb_out_valid``
-and ``ldb_out_data`` after edge k+1. ``ldb_out_data`` holds its last value
-while ``ldb_out_valid`` is low, unless the configuration's ``gate_ldb`` bit
-forces the stage's clock gate open.
+change ``iss_data`` at any time.
+
+The load-data stage is one register stage and has no back-pressure. A beat
+sampled with ``ldb_in_valid`` high at edge k stands on ``ldb_out_valid`` and
+``ldb_out_data`` after edge k, for one cycle. Outside internal reset,
+``ldb_out_data`` holds its last value while ``ldb_out_valid`` is low, unless
+the configuration's ``gate_ldb`` bit forces the stage's clock gate open.
+Beats sampled in internal reset are dropped (see Reset).
 
 Issue packet
 ------------
@@ -182,7 +185,7 @@ Bits     Field       Meaning (reset value)
 15       resume      leave the discard state that follows a trap
 22:16    cbit        compare injection: bit of copy B's checked word to invert
 26:23    ccount      compare injection: number of checks to corrupt, 15 = every one
-28:27    mtarget     memory injection: 0 none, 1 issue queue, 2 completion buffer
+28:27    mtarget     memory injection: 0 none, 1 issue queue, 2 completion buffer, 3 none
 35:29    mbit0       memory injection: first codeword bit to invert
 42:36    mbit1       memory injection: second codeword bit to invert
 43       mdouble     memory injection: invert mbit1 too
@@ -210,7 +213,10 @@ issue queue codeword is 120 bits, the packet in bits
 word in bits 87:0 and the check bits in 95:88. Both codes are extended Hamming
 codes that correct one bit and detect two. A corrected word pulses
 ``ras_ecc_corrected`` for one cycle each time it is read, an error in a check
-bit included. Corrections in both memories in one cycle give two consecutive
+bit included. A completion word is read once. A queue entry is read once each
+time dispatch reaches it, however long it then waits behind a stalled
+reader, and again after each flush (retry or trap) that returns dispatch to
+it. Corrections in both memories in one cycle give two consecutive
 cycles high, so the number of cycles high always equals the number of
 corrected reads. Every CONFIG sets the memory injection from its own
 ``mtarget``, so a CONFIG with ``mtarget`` 0 disarms one that has not yet
@@ -218,8 +224,7 @@ struck. A double error in the issue queue
 gives a completion with status hard error, result, condition code and flags
 zero, and the tag as read, also while the unit discards after a trap. A
 double error in the completion buffer gives status uncorrectable, with every
-other field as read, flipped bits included. When a retry makes the unit read a
-corrected queue entry again, ``ras_ecc_corrected`` pulses again.
+other field as read, flipped bits included.
 
 Checking and retry
 ------------------
@@ -236,16 +241,20 @@ a hard error instead of a retry: that packet completes with status hard
 error, with copy A's result, condition code and flags when both copies hold
 it, or with those fields zero and the tag of the copy that holds it when
 only one does, ``ras_hard_error`` rises and
-stays high until reset, no further packet executes or completes, the
-completions already committed still drain, and ``iss_ready`` stays low.
+stays high until reset, no further packet executes or completes, and the
+completions already committed still drain. ``iss_ready`` is low from the
+second cycle of ``ras_hard_error`` until reset, so a packet can still be
+accepted at the edge that ends its first cycle, and that packet never
+completes.
 
 Ordering and timing
 -------------------
 
 Completions return in acceptance order, one for every accepted packet. At an
-empty unit the first completion word is valid 13 cycles after the edge that
-accepts its packet. ADD, SUB, CMP, LOAD and CONFIG take one cycle in each
-stage. A MUL occupies the multiplier for 16/``MUL_DIGITS`` cycles (8 at the
+empty unit, the completion of an ADD, SUB, CMP, LOAD or CONFIG accepted at
+edge k is valid after edge k+13, and that of a MUL after edge
+k+13+16/``MUL_DIGITS`` (k+21 at ``MUL_DIGITS`` 2, k+17 at 4, k+29 at 1).
+ADD, SUB, CMP, LOAD and CONFIG take one cycle in each stage. A MUL occupies the multiplier for 16/``MUL_DIGITS`` cycles (8 at the
 shipped ``MUL_DIGITS`` of 2), and independent multiplies start every
 16/``MUL_DIGITS`` cycles. Independent ADD, SUB and CMP packets complete one
 per cycle with ``cpl_ready`` held high.
@@ -292,7 +301,9 @@ issue or completion port in any cycle of internal reset. A packet accepted at
 edge 3 or earlier but not yet returned is discarded with the rest of the
 unit's state, and its completion is never returned. ``ras_hard_error``,
 ``ras_retry``, ``ras_ecc_corrected`` and ``ldb_out_valid`` are low after
-edge 4 and for the rest of internal reset.
+edge 4 and for the rest of internal reset. A load-data beat sampled at edge 4
+or later, up to and including the edge that ends internal reset, is dropped.
+The port has no back-pressure, so the sender must not send beats then.
 
 Reset clears the configuration to its reset values, the retry counter, the
 queue and buffer pointers, the credit count, the pipeline valid bits and the

@@ -126,8 +126,9 @@ are those of the models.
    condition code and flags zero (``HARD_ERROR_TAG_FROM_VALID``). The
    interface document gives copy A's fields, which are stale when copy A's
    valid bit is the one lost.
-#. ``iss_ready`` loads from the credit count after this edge's acceptance
-   and return (``READY_FROM_NEXT_COUNT``). Loaded from the count before the
+#. ``iss_ready`` loads from the credit count after this edge's return, with
+   one acceptance counted at this edge whenever ``iss_ready`` is high
+   (``READY_FROM_NEXT_COUNT``). Loaded from the count before the
    edge, it stays high for one cycle at the limit and admits packet 129
   .
 #. ``iss_ready`` and ``cpl_valid`` are cleared while the second or the third

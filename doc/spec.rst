@@ -57,14 +57,37 @@ S8     compare the copies' checked words and valid bits, then commit or retry
 
 Each copy has its own valid bit in every stage, its own multiplier sequencing
 and its own copy of the packet's side information (tag and status hints).
-The issue side up to the S2 register is shared by both copies, and is covered
-by the queue's SEC-DED. The issue unit takes S3 ready and the empty signal
-as the AND of both copies' and the pending writes as their OR. An upset that
+The issue side up to the S2 register is shared by both copies. The issue
+unit takes S3 ready and the empty signal as the AND of both copies' and the
+pending writes as their OR. An upset that
 empties one copy's S3 early therefore holds the next packet back until the
 other copy's waiting packet has moved on, and the copy that lost its packet
 reaches S8 alone, which the checker retries (design review DR-15; with S3
 ready from copy A alone, as in the first freeze, both copies dropped the
 packet unseen).
+
+The requirements duplicate only the datapaths, so much of the shared state
+has no check. A single upset there can pass unseen, and the core's error
+budget must count these flops as unprotected. For example, a LOAD whose
+memory-operand bit 3 flips in the S2 register, or bit 51 of the input
+register between acceptance and the queue write, completes with status done
+and the flipped value and no RAS output. A set S2 valid bit on an idle unit
+returns a second completion with the last tag, and the credit count then
+underflows and holds ``iss_ready`` low.
+
+=====================================================  ================================
+State                                                  Check
+=====================================================  ================================
+issue queue macros                                     SEC-DED (120,112), corrected in S1
+completion buffer macros                               SEC-DED (96,88), corrected on read
+datapath copies, S3 to the result register             compare at S8, valid bits included
+input register                                         none (before the queue's encoder)
+S2 register                                            none (after the queue's decoder)
+credit count, queue pointers, S1 and S2 valid bits     none
+FPR file and checkpoint                                none
+checker's configuration, retry and hard-error state    none
+completion write stage, pointers and output FIFO       none
+=====================================================  ================================
 
 Datapath formats
 ----------------
@@ -159,8 +182,11 @@ with a counterexample under the other reading:
   retries, traps nor counts toward the retry limit or the compare injection.
 - A hard error found by a valid-bit mismatch completes with the tag of the
   copy that holds the packet, and with result, condition code and flags zero.
-- ``iss_ready`` loads from the credit count after this edge's acceptance and
-  return, so packet 129 is never admitted.
+- ``iss_ready`` loads from the credit count after this edge's return, with
+  one acceptance counted at this edge whenever ``iss_ready`` is high, since
+  the acceptance itself is known only a cycle later. Packet 129 is never
+  admitted, and with 127 outstanding and no traffic ``iss_ready`` is high in
+  every other cycle.
 - The completion buffer is read only while the FIFO count plus the word in
   flight is below the FIFO depth.
 
