@@ -62,7 +62,7 @@
       "+test=random_arith",
       "+test=mul +also=mul_below_etiny",
       "+test=config",
-      "+test=inject",
+      "+test=inject +also=config_after_arm",
       "+test=ecc +also=ecc_poison",
       "+test=reset",
       "+test=backpressure",

@@ -207,7 +207,9 @@ written after the CONFIG's own. A bit number past the end of the codeword
 inverts nothing, and naming one bit twice inverts it twice, which leaves it
 unchanged. The completion buffer's injection takes the next word written
 whatever packet it belongs to, so a CONFIG that commits right after the
-arming one has its own word corrupted before its settings take effect. The
+arming one has its own word corrupted, with the arming CONFIG's bits, before
+its settings take effect. A packet written into the queue at the edge at
+which a CONFIG commits counts as written before that commit. The
 issue queue codeword is 120 bits, the packet in bits
 111:0 and the check bits in 119:112. The completion codeword is 96 bits, the
 word in bits 87:0 and the check bits in 95:88. Both codes are extended Hamming

@@ -169,6 +169,10 @@ class UnitModel:
             return None
 
         # ISSUE QUEUE WRITE
+        # Each packet counts as written after every older packet has committed.
+        # A queue injection then strikes the next packet, a CONFIG included, and
+        # is never still armed when a later CONFIG commits. Case files hold to
+        # this with a W after the arming CONFIG.
         queue_fault = self._arm(TARGET_QUEUE)
         if queue_fault is not None:
             mask = queue_fault.flip_mask(QUEUE_CODEWORD_BITS)
@@ -215,14 +219,14 @@ class UnitModel:
         elif packet.writes():
             self.fprs[packet.dst] = result
         if packet.op == OP_CONFIG:
-            if self.armed is not None:
-                raise ModelError("CONFIG while an earlier memory injection is still armed")
+            # Write the word before taking the new settings. A completion buffer
+            # injection armed by an earlier CONFIG strikes this CONFIG's own word.
+            written = self._complete(completion)
             self.config = Config.from_word(packet.mem)
             self.compare_count = self.config.ccount
             self.armed = self.config if self.config.mtarget in (TARGET_QUEUE, TARGET_COMPLETION) else None
             self.discarding = False
-            # The CONFIG's own completion is never the injection target
-            return self._complete(completion, armed_before=False)
+            return written
         return self._complete(completion)
 
     def _corrupt_check(self):
@@ -233,10 +237,10 @@ class UnitModel:
             self.compare_count -= 1
         return self.config.cbit < CHECKED_WORD_BITS
 
-    def _complete(self, completion, stop=False, armed_before=True):
+    def _complete(self, completion, stop=False):
         if stop:
             self.totals.hard_error = True
-        fault = self._arm(TARGET_COMPLETION) if armed_before else None
+        fault = self._arm(TARGET_COMPLETION)
         if fault is None:
             return completion
         mask = fault.flip_mask(COMPLETION_CODEWORD_BITS)

@@ -163,12 +163,92 @@ class MemoryInjection(Unit):
         self.load(1, "7")
         self.assertEqual(self.unit.totals.corrected, 1)
 
-    def test_ambiguous_streams_are_refused(self):
-        self.config(mtarget=TARGET_COMPLETION, mbit0=3)
-        with self.assertRaises(ModelError):
-            self.config()
+    def test_one_bit_named_twice_is_refused(self):
         with self.assertRaises(ModelError):
             Config(mtarget=TARGET_QUEUE, mbit0=9, mbit1=9, mdouble=1).flip_mask(120)
+
+
+class ConfigBehindInjection(Unit):
+    def test_buffer_injection_strikes_the_next_config(self):
+        first_word = Config(limit=3, mtarget=TARGET_COMPLETION, mbit0=2, mbit1=66, mdouble=1).word()
+        second_word = Config(limit=3, mbit0=100).word()
+        self.assertEqual((first_word, second_word), (0xC2050000180, 0x00C80000180))
+        first = self.unit.issue(Packet(op=OP_CONFIG, tag=0x0100, mem=first_word))
+        second = self.unit.issue(Packet(op=OP_CONFIG, tag=0x0200, mem=second_word))
+        load = self.unit.issue(Packet(op=OP_LOAD, dst=5, tag=0x0300, mem=0x1111))
+        self.assertEqual(first, Completion(result=first_word, tag=0x0100))
+        self.assertEqual(second, Completion(result=0xC80000184, tag=0x0204, status=STATUS_UNCORRECTABLE))
+        self.assertEqual(load, Completion(result=0x1111, tag=0x0300))
+        self.assertEqual(self.unit.config, Config(limit=3, mbit0=100))
+        self.assertEqual(self.unit.totals.corrected, 0)
+
+    def test_own_bits_of_an_unarming_config_are_never_inverted(self):
+        self.config(mtarget=TARGET_COMPLETION, mbit0=100)
+        second = self.config(mbit0=7, mbit1=8, mdouble=1)
+        self.assertEqual(second, Completion(result=Config(mbit0=7, mbit1=8, mdouble=1).word(), tag=self.tag))
+        self.assertEqual(self.load(1, "7"), Completion(result=word("7"), tag=self.tag))
+        self.assertEqual(self.unit.totals.corrected, 0)
+
+    def test_single_error_on_the_next_config_is_corrected(self):
+        self.config(mtarget=TARGET_COMPLETION, mbit0=40)
+        self.assertEqual(self.config(mbit0=7).status, STATUS_DONE)
+        self.assertEqual(self.unit.totals.corrected, 1)
+        self.load(1, "7")
+        self.assertEqual(self.unit.totals.corrected, 1)
+
+    def test_arming_config_takes_the_earlier_bits_and_arms_anew(self):
+        self.config(mtarget=TARGET_COMPLETION, mbit0=2, mbit1=66, mdouble=1)
+        second = self.config(mtarget=TARGET_COMPLETION, mbit0=9)
+        self.assertEqual((second.status, second.result, second.tag),
+                         (STATUS_UNCORRECTABLE, Config(mtarget=TARGET_COMPLETION, mbit0=9).word() ^ 4,
+                          self.tag ^ 4))
+        self.assertEqual(self.load(1, "7"), Completion(result=word("7"), tag=self.tag))
+        self.assertEqual(self.unit.totals.corrected, 1)
+        self.load(2, "7")
+        self.assertEqual(self.unit.totals.corrected, 1)
+
+    def test_corrected_config_then_its_own_double_error(self):
+        self.config(mtarget=TARGET_COMPLETION, mbit0=90)
+        self.assertEqual(self.config(mtarget=TARGET_COMPLETION, mbit0=1, mbit1=80, mdouble=1).status,
+                         STATUS_DONE)
+        self.assertEqual(self.unit.totals.corrected, 1)
+        load = self.load(1, "7")
+        self.assertEqual(load, Completion(result=word("7") ^ 2, tag=self.tag, cc=1,
+                                          status=STATUS_UNCORRECTABLE))
+
+    def test_three_arming_configs_in_a_row(self):
+        self.config(mtarget=TARGET_COMPLETION, mbit0=0)
+        self.assertEqual(self.config(mtarget=TARGET_COMPLETION, mbit0=64, mbit1=65, mdouble=1).status,
+                         STATUS_DONE)
+        third = self.config(mtarget=TARGET_COMPLETION, mbit0=95)
+        self.assertEqual((third.status, third.tag), (STATUS_UNCORRECTABLE, self.tag ^ 3))
+        self.assertEqual(self.load(1, "7").status, STATUS_DONE)
+        self.assertEqual(self.unit.totals.corrected, 2)
+
+    def test_queue_arming_config_behind_a_buffer_injection(self):
+        self.config(mtarget=TARGET_COMPLETION, mbit0=2, mbit1=66, mdouble=1)
+        self.assertEqual(self.config(mtarget=TARGET_QUEUE, mbit0=3).status, STATUS_UNCORRECTABLE)
+        self.assertEqual(self.load(1, "7"), Completion(result=word("7"), tag=self.tag))
+        self.assertEqual(self.unit.totals.corrected, 1)
+
+    def test_queue_injection_strikes_the_next_config(self):
+        self.config(mtarget=TARGET_QUEUE, mbit0=5)
+        second = self.config(rmode=2, mtarget=TARGET_COMPLETION, mbit0=90)
+        self.assertEqual(second.status, STATUS_DONE)
+        self.assertEqual((self.unit.config.rmode, self.unit.totals.corrected), (2, 1))
+        self.load(1, "7")
+        self.assertEqual(self.unit.totals.corrected, 2)
+        self.config(mtarget=TARGET_QUEUE, mbit0=5)
+        self.config()
+        self.load(1, "7")
+        self.assertEqual(self.unit.totals.corrected, 3)
+
+    def test_queue_double_error_stops_the_next_config(self):
+        self.config(mtarget=TARGET_QUEUE, mbit0=21, mbit1=36, mdouble=1)
+        completion = self.config(rmode=3)
+        self.assertEqual(completion, Completion(tag=self.tag ^ 0x8001, status=STATUS_HARD_ERROR))
+        self.assertEqual(self.unit.config.rmode, 0)
+        self.assertTrue(self.unit.totals.hard_error)
 
 
 if __name__ == "__main__":
