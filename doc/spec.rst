@@ -205,8 +205,12 @@ Configuration and injection
 The configuration registers live in the checker. The effective rounding mode
 of a packet is chosen in S2, from the packet's override or the default. The
 compare injection counter decrements at each check of an ADD, SUB, MUL or CMP
-while it is between 1 and 14. Memory injection is armed by the CONFIG's
-commit and disarmed by the write that it corrupts.
+while it is between 1 and 14. The issue queue's injection arms at the
+CONFIG's commit and reads its bit numbers from the configuration registers.
+The completion buffer's injection arms one cycle later, since the CONFIG's
+own word is written in that cycle under the earlier arming, and it loads its
+own copy of the bit numbers with its armed flag. Each is disarmed by the
+write that it corrupts, or set again by the next CONFIG.
 
 Clocks, reset and gating
 ------------------------
