@@ -104,13 +104,19 @@ endef
 upset:
 	$(call upset_runs,rtl,$(UPSET_RTL) $(FOURSTATE_MODELS),$(UPSET_RUNS))
 
-# A checker that compares only the flags, condition code and write enable must let data upsets through.
+# A checker that compares only the flags, condition code and write enable, and no control field,
+# must let data upsets through.
+UPSET_COMPARE := assign differ = |(checked_a ^ checked_b) | |(control_a ^ control_b);
+UPSET_BLIND_COMPARE := assign differ = |(checked_a[70:64] ^ checked_b[70:64]);
+
 upset-selftest:
 	rm -rf $(UPSET_BUILD)/blind_rtl && mkdir -p $(UPSET_BUILD)/blind_rtl
 	cp $(UPSET_RTL) $(UPSET_BUILD)/blind_rtl/
-	grep -q 'assign differ = |(checked_a ^ checked_b);' $(UPSET_BUILD)/blind_rtl/dfu_checker.sv
-	sed -i 's/assign differ = |(checked_a ^ checked_b);/assign differ = |(checked_a[70:64] ^ checked_b[70:64]);/' \
+	grep -qF '$(UPSET_COMPARE)' $(UPSET_BUILD)/blind_rtl/dfu_checker.sv \
+		|| { echo "upset-selftest: the checker's compare line has changed; mend this edit"; exit 1; }
+	sed -i 's/$(UPSET_COMPARE)/$(UPSET_BLIND_COMPARE)/' \
 		$(UPSET_BUILD)/blind_rtl/dfu_checker.sv
+	grep -qF '$(UPSET_BLIND_COMPARE)' $(UPSET_BUILD)/blind_rtl/dfu_checker.sv
 	! $(MAKE) --no-print-directory upset-blind-run > $(UPSET_BUILD)/selftest.log 2>&1
 	grep -q 'UPSET FAIL.*completion .* is ' $(UPSET_BUILD)/selftest.log
 	@grep -m3 'UPSET FAIL' $(UPSET_BUILD)/selftest.log

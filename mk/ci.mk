@@ -5,7 +5,7 @@ CI_WORK := $(abspath $(BUILD))/ci
 CI_SIGNOFF := signoff run signoff/dfu.toml
 CI_PLACED := $(abspath $(BUILD))/flow/results/asap7/dfu/base/3_3_place_gp.odb
 
-.PHONY: ci ci-function ci-early ci-own
+.PHONY: ci ci-function ci-early ci-own ci-selftest
 
 ci:
 	@rm -rf $(CI_WORK)
@@ -24,7 +24,8 @@ ci:
 	test $$function_status -eq 0 -a $$flow -eq 0
 	@$(MAKE) --no-print-directory ci-early
 	@$(MAKE) --no-print-directory ci-own
-	@echo "6 passed, 0 failed"
+	@$(MAKE) --no-print-directory ci-selftest
+	@echo "7 passed, 0 failed"
 
 # The verdict must be PARTIAL (exit 0): FAIL and ERROR exit non-zero.
 ci-function:
@@ -49,3 +50,10 @@ ci-own: $(CI_PLACED)
 		|| { cat $(CI_WORK)/vt.log; echo "FAIL vt"; exit 1; }
 	@tail -n 2 $(CI_WORK)/fourstate.log $(CI_WORK)/copies.log $(CI_WORK)/gating.log $(CI_WORK)/vt.log
 	@echo "PASS own checks: fourstate, copies, gating, vt"
+
+# Each own check above, on its damaged copy of the RTL or of the synthesized netlist, must fail.
+ci-selftest: $(CI_PLACED)
+	$(MAKE) --no-print-directory checks-selftest > $(CI_WORK)/selftest.log 2>&1 \
+		|| { tail -30 $(CI_WORK)/selftest.log; echo "FAIL checks-selftest"; exit 1; }
+	@grep 'as it must' $(CI_WORK)/selftest.log
+	@echo "PASS checks-selftest"

@@ -193,7 +193,7 @@ KLayout and Python 3. The Murphi models need the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, and the own checks (four-state reset, both copies present, gating and Vt shares) |
+| `make ci` | the test command: model tests, `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, the own checks (four-state reset, both copies present, gating and Vt shares) and their self-tests (`make checks-selftest`: each check on a damaged copy of the RTL or of the synthesized netlist must fail) |
 | `make bench` | the twelve bench runs on the RTL |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement |
 | `make gds` | the clock tree (with the scan chains stitched again by leaf clock net, the clock power step and the branch balance), routing, the repair after routing, fill and GDS |
