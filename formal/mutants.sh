@@ -35,6 +35,8 @@ edit rtl/dfu_issue.sv "$out/src/dfu_issue_mutant.sv" \
   -e 's/^module dfu_issue (/module dfu_issue_mutant (/' -e 's/^  dfu_secded_decoder #(/  dfu_secded_decoder_mutant #(/'
 edit rtl/dfu_mul_plan.sv "$out/src/dfu_mul_plan_mutant.sv" -e "$rename_plan" -e "$mutant_plan"
 edit rtl/dfu_datapath.sv "$out/src/dfu_datapath_twin.sv" -e "$twin"
+edit rtl/dfu_checker.sv "$out/src/dfu_checker_mutant.sv" -e 's/^module dfu_checker (/module dfu_checker_mutant (/' \
+  -e 's/^    \.en      (config_pulse | rst),$/    .en      (~config_pulse | rst),/'
 edit rtl/dfu_datapath.sv "$out/src/dfu_datapath_twin_mutant.sv" -e "$twin" \
   -e 's/^  dfu_mul_plan u_plan (/  dfu_mul_plan_mutant u_plan (/'
 
@@ -47,11 +49,16 @@ edit "$out/src/dfu_mul_plan_mutant.sv" "$out/bad_bit6/dfu_mul_plan_mutant.sv" \
   -e "s/largest_shift\[12:6\], 1'b0, largest_shift\[4:0\]/largest_shift[12:7], 1'b0, largest_shift[5:0]/"
 edit rtl/dfu_mul_window.sv "$out/bad_window/dfu_mul_window.sv" -e "s/end else if (shift >= 6'd34) begin/end else if (shift == 6'd34) begin/"
 edit rtl/dfu_mul.sv "$out/bad_operand/dfu_mul.sv" -e 's/^    \.en      (start),$/    .en      (start | busy),/'
+edit "$out/src/dfu_checker_mutant.sv" "$out/bad_commit/dfu_checker_mutant.sv" \
+  -e 's/(~config_pulse | rst)/(config_commit | rst)/' \
+  -e 's/buffer_inject_bit0 <= inject_bit0;/buffer_inject_bit0 <= a_result[CFG_MBIT0 +: 7];/' \
+  -e 's/buffer_inject_bit1 <= inject_bit1;/buffer_inject_bit1 <= a_result[CFG_MBIT1 +: 7];/' \
+  -e 's/buffer_inject_double <= inject_double;/buffer_inject_double <= a_result[CFG_MDOUBLE];/'
 
 # CONFIGURATIONS
 # A bad input takes the mutant copies and one damaged file in place of its original.
 sed "s#^\(.*\)mutants/#\1$out/src/#" formal/mutants.sby > "$out/mutants.sby"
-for bad in tag bit6; do
+for bad in tag bit6 commit; do
   cp -n "$out"/src/*.sv "$out/bad_$bad/"
   sed "s#^\(.*\)mutants/#\1$out/bad_$bad/#" formal/mutants.sby > "$out/bad_$bad.sby"
 done
@@ -72,11 +79,14 @@ PASS mutants issue
 PASS mutants datapath_nop
 PASS mutants datapath_plan
 PASS mutants mul_start
+PASS mutants checker_held
+FAIL mutants checker_free
 FAIL bad_tag issue
 FAIL bad_encode datapath_nop
 FAIL bad_bit6 datapath_plan
 FAIL bad_window datapath_plan
 FAIL bad_operand mul_start
+FAIL bad_commit checker_held
 EOF
 
 rm -f "$out/results.txt"

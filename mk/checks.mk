@@ -272,4 +272,4 @@ vt-selftest:
 
 # Every own check above on its damaged input, each of which must fail.
 .PHONY: checks-selftest
-checks-selftest: fourstate-selftest upset-selftest copies-selftest gating-selftest vt-selftest
+checks-selftest: fourstate-selftest upset-selftest copies-selftest gating-selftest vt-selftest serial-watch-selftest

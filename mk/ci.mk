@@ -38,7 +38,8 @@ ci-early: $(CI_PLACED) macro-view
 	@echo "PASS signoff --early on the globally placed database"
 
 # Own checks that need nothing past global placement: four-state reset on the RTL,
-# both datapath copies whole, gating and Vt shares of the placed netlist.
+# both datapath copies whole, gating and Vt shares of the placed netlist, and the
+# serialization that the checker mutant's proof assumes.
 ci-own: $(CI_PLACED)
 	$(MAKE) --no-print-directory fourstate > $(CI_WORK)/fourstate.log 2>&1 \
 		|| { cat $(CI_WORK)/fourstate.log; echo "FAIL fourstate"; exit 1; }
@@ -48,8 +49,10 @@ ci-own: $(CI_PLACED)
 		|| { cat $(CI_WORK)/gating.log; echo "FAIL gating"; exit 1; }
 	$(MAKE) --no-print-directory vt NETLIST=$< > $(CI_WORK)/vt.log 2>&1 \
 		|| { cat $(CI_WORK)/vt.log; echo "FAIL vt"; exit 1; }
-	@tail -n 2 $(CI_WORK)/fourstate.log $(CI_WORK)/copies.log $(CI_WORK)/gating.log $(CI_WORK)/vt.log
-	@echo "PASS own checks: fourstate, copies, gating, vt"
+	$(MAKE) --no-print-directory serial-watch > $(CI_WORK)/serial.log 2>&1 \
+		|| { cat $(CI_WORK)/serial.log; echo "FAIL serial-watch"; exit 1; }
+	@tail -n 2 $(CI_WORK)/fourstate.log $(CI_WORK)/copies.log $(CI_WORK)/gating.log $(CI_WORK)/vt.log $(CI_WORK)/serial.log
+	@echo "PASS own checks: fourstate, copies, gating, vt, serial-watch"
 
 # Each own check above, on its damaged copy of the RTL or of the synthesized netlist, must fail.
 ci-selftest: $(CI_PLACED)

@@ -102,3 +102,58 @@ $(FORMAL_BAD)/checker_cover_%.fail: $(FORMAL_BAD)/checker_%.sby $(CHECKER_SOURCE
 # seen to fail on a damaged copy. About 17 minutes on 3 threads.
 formal-mutants:
 	sh formal/mutants.sh $(FORMAL_BUILD)/mutants 3
+
+# SERIALIZATION WATCH
+# The checker mutant's proof in formal-mutants assumes that the completion buffer is never written
+# in the second cycle after a CONFIG's commit. Every bench run checks that with a watch bound into
+# the unit, and the watch must see CONFIG commits.
+SERIAL_WORK := $(abspath $(BUILD))/serial
+
+.PHONY: serial-watch serial-watch-selftest serial-watch-broken-run
+
+# Arguments: name, RTL files.
+define serial_runs
+	mkdir -p $(SERIAL_WORK)/$(1)
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+		--top-module dfu_tb -Mdir $(SERIAL_WORK)/$(1) -o dfu_tb $(2) $(BENCH_MODELS) $(BENCH_FILES) formal/serial_watch.sv \
+		> $(SERIAL_WORK)/$(1).build.log 2>&1 || { tail -20 $(SERIAL_WORK)/$(1).build.log; exit 1; }
+	$(BENCH_QUERY) '"\n".join(d["bench"]["plusargs"])' > $(SERIAL_WORK)/$(1).runs.txt
+	@commits=0; failed=0; \
+	while read -r args; do \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/=/-/g'); \
+		log=$(SERIAL_WORK)/$(1).$$name.log; \
+		$(SERIAL_WORK)/$(1)/dfu_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+		summary=$$(grep '^serial watch: ' $$log | tail -1); \
+		last=$$(grep -v '^- \|^FIGURE \|^serial watch: \|^ *$$' $$log | tail -1); \
+		if [ -z "$$summary" ]; then \
+			echo "FAIL $$name: the watch printed no summary"; failed=$$((failed + 1)); \
+		elif grep -q 'SERIAL FAIL' $$log; then \
+			echo "FAIL $$name: $$(grep -m1 'SERIAL FAIL' $$log)"; failed=$$((failed + 1)); \
+		elif [ "$$last" != "BENCH PASS" ]; then \
+			echo "FAIL $$name: the bench did not pass"; failed=$$((failed + 1)); \
+		else \
+			echo "PASS $$name: $${summary#serial watch: }"; \
+		fi; \
+		commits=$$((commits + $$(echo "$$summary" | sed -n 's/^serial watch: \([0-9]*\) CONFIG.*/\1/p'))); \
+	done < $(SERIAL_WORK)/$(1).runs.txt; \
+	echo "serial watch: $$commits CONFIG commits watched"; \
+	test $$commits -gt 0 || { echo "serial watch: FAIL no CONFIG commit was watched"; exit 1; }; \
+	test $$failed -eq 0
+endef
+
+serial-watch:
+	$(call serial_runs,rtl,$(BENCH_RTL))
+
+# A copy of the RTL whose S2 lets a packet follow a CONFIG before its commit must trip the watch.
+serial-watch-selftest:
+	rm -rf $(SERIAL_WORK)/broken_rtl && mkdir -p $(SERIAL_WORK)/broken_rtl
+	cp $(BENCH_RTL) $(SERIAL_WORK)/broken_rtl/
+	grep -q '& ~config_in_flight & ~flush' $(SERIAL_WORK)/broken_rtl/dfu_issue.sv
+	sed -i 's/ & ~config_in_flight & ~flush/ \& ~flush/' $(SERIAL_WORK)/broken_rtl/dfu_issue.sv
+	! $(MAKE) --no-print-directory serial-watch-broken-run > $(SERIAL_WORK)/selftest.log 2>&1
+	grep -q 'SERIAL FAIL' $(SERIAL_WORK)/selftest.log
+	@grep -m3 'SERIAL FAIL' $(SERIAL_WORK)/selftest.log
+	@echo "serial-watch-selftest: the watch trips on the broken hold, as it must"
+
+serial-watch-broken-run:
+	$(call serial_runs,broken,$(addprefix $(SERIAL_WORK)/broken_rtl/,$(notdir $(BENCH_RTL))))

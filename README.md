@@ -174,11 +174,15 @@ a hierarchy does not apply: the block is one level.
 - The full-load window holds no multiply, while the quarter-load run does.
 - The func timing models cut the scan ports; `scan_en` has no arc in any
   model, since both modes hold it by case analysis.
-- Two sampled mutants survive the bench because they change no port in any
+- Three sampled mutants survive the bench because they change no port in any
   cycle, which SymbiYosys proves on edited copies (`make formal-mutants`,
   formal/mutants.rst): bit 5 of the multiply plan's largest shift held at 0,
-  and the issue queue's SEC-DED correction term of the `bmem` bit. The retry
-  limit's reset value is not observable at the ports.
+  the issue queue's SEC-DED correction term of the `bmem` bit, and the
+  checker's gate for the completion buffer's injection bit numbers opened in
+  every cycle but the one after a CONFIG's commit. The last proof assumes
+  that no completion word is written in the second cycle after a CONFIG's
+  commit; `make serial-watch` tests that in every bench run, which is not a
+  proof. The retry limit's reset value is not observable at the ports.
 - The leakage stage's guard times with the flow's SDC, whose free `scan_en`
   makes a scan path the starting worst slack; it was seen to trip only with
   no swapped cell sent back (`make leakage-selftest`).
@@ -193,7 +197,7 @@ KLayout and Python 3. The Murphi models need the Debian package `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, the own checks (four-state reset, both copies present, gating and Vt shares) and their self-tests (`make checks-selftest`: each check on a damaged copy of the RTL or of the synthesized netlist must fail) |
+| `make ci` | the test command: model tests, `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, the own checks (four-state reset, both copies present, gating and Vt shares, the serialization watch) and their self-tests (`make checks-selftest`: each check on a damaged copy of the RTL or of the synthesized netlist must fail) |
 | `make bench` | the twelve bench runs on the RTL |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement |
 | `make gds` | the clock tree (with the scan chains stitched again by leaf clock net, the clock power step and the branch balance), routing, the repair after routing, fill and GDS |
@@ -208,7 +212,8 @@ KLayout and Python 3. The Murphi models need the Debian package `rumur`.
 | `make eco-rehearsal` | the metal-only rehearsal on the final database, with its own final report and GDS, for `signoff run signoff/dfu_eco.toml` |
 | `make model` | the Murphi retry and port models (outside CI) |
 | `make formal` | SEC-DED and checker proofs |
-| `make formal-mutants` | proofs that the two surviving mutants change no port |
+| `make formal-mutants` | proofs that the three surviving mutants change no port |
+| `make serial-watch` | every bench run with a watch for a completion-buffer write in the second cycle after a CONFIG's commit, which the proof of one surviving mutant assumes |
 | `make upset` | single-register upsets inside each datapath copy, on the RTL |
 | `make upset-netlist` | single-flop upsets inside each copy of the final netlist |
 
