@@ -76,15 +76,15 @@ the port with the insertion delay that the models assume:
 ==============================================  ========  ========
 Figure (release database)                       SS        FF
 ==============================================  ========  ========
-reference latency, clock pin to register        247.1 ps  145.6 ps
-mean insertion at the 6,245 register pins       286.0 ps  166.8 ps
-skew over those pins                            66.2 ps   37.2 ps
+reference latency, clock pin to register        231.4 ps  135.7 ps
+mean insertion at the 6,260 register pins       269.4 ps  156.1 ps
+skew over those pins                            72.0 ps   39.6 ps
 ==============================================  ========  ========
 
 The reference latency comes from ``make views-check``, and the insertion and
-skew from ``make clock-report``, both on the database of release 1.2
-(runs/release_1_2.rst; release 1.1: 237.7 and 139.1 ps of reference latency).
-The 25 spare flops have their clock pins tied low and are no clock sinks.
+skew from ``make clock-report``, both on the database of release 1.3
+(runs/release_1_3.rst; release 1.2: 247.1 and 145.6 ps of reference latency).
+The 24 spare flops have their clock pins tied low and are no clock sinks.
 
 Reset
 -----
@@ -150,8 +150,8 @@ Power
 
 The block has one supply, ``VDD`` at 0.7 V, and ground ``VSS``.
 Standard-cell power at the typical corner, from the testbench's activity on
-the netlist of release 1.2 with its extracted parasitics (``make power-ratios``
-in runs/release_1_2.rst, commit 2b66883):
+the netlist of release 1.3 with its extracted parasitics (``make power-ratios``
+in runs/release_1_3.rst, commit 253e942):
 
 ======================================  =========  ===========  ===========
 Figure (mW)                             idle       quarter      full load
@@ -159,28 +159,28 @@ Figure (mW)                             idle       quarter      full load
 window, cycles                          2,000      3,252        1,501
 packets (add / sub / mul / compare)     none       284 / 272 /  485 / 516 /
                                                    122 / 135    0 / 500
-clock tree above the gates              0.580      0.580        0.580
-clock gates and their branches          0.021      0.991        3.124
-flops                                   0.053      1.439        4.336
-logic                                   0.026      1.808        4.409
-leakage, spare cells apart              0.059      0.053        0.053
+clock tree above the gates              0.510      0.510        0.510
+clock gates and their branches          0.022      0.937        2.881
+flops                                   0.053      1.437        4.307
+logic                                   0.021      1.780        4.280
+leakage, spare cells apart              0.068      0.062        0.062
 spare cells (leakage only)              0.000      0.000        0.000
-counted standard-cell power             0.739      4.871        12.502
-load-data stage, not counted            0.796      0.826        0.710
+counted standard-cell power             0.674      4.726        12.040
+load-data stage, not counted            0.789      0.818        0.704
 each register-file macro, estimate      3          3            3
 ======================================  =========  ===========  ===========
 
 The load-data line holds the stage's own cells, its clock buffers and its port
 buffers. The spare cells' line holds their leakage alone, since nothing
 switches them; it rounds to 0.000 mW (under 0.5 uW) and is counted. Idle is
-5.9% and the quarter load 39.0% of full load, against the specification's
-15% and 40% (release 1.1: 5.6% and 38.8%).
+5.6% and the quarter load 39.3% of full load, against the specification's
+15% and 40% (release 1.2: 5.9% and 39.0%).
 
 The static drop analysis feeds each rail on the M9 straps at points 50 um
 apart in rows 50 um apart, the two rails' points 25 um apart along a row, as
 from the core's bumps. The core level must feed the straps at least that
 densely. The analysis counts each register-file macro at 3 mW, an estimate
-(design review DR-8), and gives a worst drop of 2.00% (14.0 mV) on release 1.2.
+(design review DR-8), and gives a worst drop of 2.06% (14.4 mV) on release 1.3.
 
 Estimates
 ---------

@@ -256,9 +256,9 @@ Size
 ----
 
 The plan counted about 50,000 placed standard cells, all figures estimates.
-Synthesis gives 52,932 cells. The database of release 1.2 places 56,872
-cells by sign-off's count, 745 of them spare cells and 2,688 hold buffers
-(runs/release_1_2.rst). The database of release 1.1 placed 55,881 standard
+Synthesis gives 53,261 cells. The database of release 1.3 places 56,742
+cells by sign-off's count, 714 of them spare cells and 2,514 hold buffers
+(runs/release_1_3.rst). The database of release 1.1 placed 55,881 standard
 cells besides its tap, fill and decap cells and four macros:
 
 =====================================  ======
@@ -305,9 +305,11 @@ Placement of the macros and pins:
   the same x on the south edge, on M5 and M7, spread over the middle of the
   width. ``clk``, ``rst_n`` and the scan pins sit at the centre of the south
   edge.
-- The placer puts one datapath copy in each half (copy B north and copy A
-  south in the current placement), the FPR file and the checker between them,
-  the issue logic at the west and the completion logic at the east. The
+- The placer puts one datapath copy in each half (copy A north and copy B
+  south on release 1.3, the other way round on release 1.2), the checker
+  between them, the issue logic at the west and the completion logic at the
+  east. On release 1.3 the FPR file lies east of the centre, beside the
+  completion logic, where on release 1.2 it lay between the copies. The
   load-data registers settle against the north pins, since their paths to the
   south pins have the slack.
 
@@ -361,9 +363,8 @@ chains from smaller buffers and sizes every other buffer above the gates
 down, keeping a change only while every register and macro clock pin stays
 within 6 ps of its arrival at SS and FF and the spread of the arrivals grows
 by at most 2 ps (runs/clock_power.rst, runs/release_1_1.rst). On release
-1.2 it left 34 BUFx12f of 77 buffers above the gates, against 23 of 74 on
-release 1.1, and made the six far-load buffers BUFx2
-(runs/after_release_1_2.rst).
+1.3 it left 19 BUFx12f of 75 buffers above the gates, against 34 of 77 on
+release 1.2 and 23 of 74 on release 1.1 (runs/release_1_3.rst).
 
 Spare cells
 -----------

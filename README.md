@@ -8,53 +8,39 @@ restores the register file from its checkpoint and replays from the issue
 queue. The block is one flat hard macro, `dfu`, on ASAP7 at 800 MHz, with about
 57,000 placed standard cells and four register-file macros.
 
-![Final layout of dfu: datapath copy B (blue, north), copy A (red, south), FPR file (light green), issue (dark green, west), completion (orange, east), checker (purple), load-data stage (yellow, north edge), clock and repair buffers and spare cells (grey), register-file macros (dark grey, corners)](doc/images/final.png)
+![Final layout of dfu, release 1.3: datapath copy A (red, north), copy B (blue, south), FPR file (light green, east of centre), issue (dark green, west), completion (orange, east), checker (purple), load-data stage (yellow, north edge), clock and repair buffers and spare cells (grey), register-file macros (dark grey, corners)](doc/images/final.png)
 
-**Status: release 1.2 is commit 2b66883; releases 1.1 (a04ad2a) and 1.0
-(0ecd84a) stay as they were.** A `make signoff` on a fresh clone of 2b66883
-with an empty build folder gave SIGNOFF PASS (29 checks, the die-area goal
-met) and passed every own check; `signoff run signoff/dfu.toml --record`
-and `--release` then passed on its database (runs/release_1_2.rst). On a
-second machine, `make signoff` of a fresh clone of ca53ad1, whose
-`make signoff` inputs are those of 2b66883, gave the same figures to the
-last digit. Commits after 2b66883 change the rehearsal's scripts and the
-records, and two change the flow that `make signoff` runs: 6942ac2 (the
-repair stage's setup target, below) and f6ebad0 (stage stamps that hash
-content without paths). No clean-checkout `make signoff` of those has run.
-Release 1.2 adds:
+**Status: release 1.3 is commit 253e942; releases 1.2 (2b66883), 1.1
+(a04ad2a) and 1.0 (0ecd84a) stay as they were.** Every target is met.
+A `make signoff` on a fresh clone of 253e942 with an empty build folder
+passed every own check and every sign-off check but `record`, which still
+held release 1.2's wire length (4.7% more than the new layout's).
+`signoff run signoff/dfu.toml --record` on that database then gave SIGNOFF
+PASS and wrote runs/signoff.csv (commit a0cb200), and `--release` passed
+on it. Commits after a0cb200 change only documents and run records
+(runs/release_1_3.rst). Release 1.3 changes, from release 1.2:
 
-- Spare cells: 48 groups of 15 or 16 cells (inverters, buffers, two-input
-  gates, AOI22, OAI22, tie cells and a scan flop in 25 of them), 745 cells
-  or 1.32% of the placed cells, placed after global placement and mirrored
-  between the datapath copies. Every cell lies within 14.41 um of a full
-  group (rule 15 um) and 22.49 um of a spare flop (rule 30 um) on the final
-  database (`make spares`, the specification's section on spare cells).
-- An ECO round (`make eco-round`, runs/eco_round.rst) that edits or repairs
-  a routed database and routes only what it changed. The repair stage after
-  routing calls it with buffers where threshold-voltage twins leave hold
-  under 10 ps; on the release run the twins sufficed.
-- A metal-only rehearsal (`make eco-rehearsal`, `signoff/dfu_eco.toml`,
-  runs/eco_rehearsal.rst) that connects spare buffers into hold paths and
-  routes only the changed nets on M5 and below, with M6 and above held. On
-  release 1.2's database it moved 18 hold endpoints to 16 ps or more with
-  23 spares and changed no mask above M5. `signoff run signoff/dfu_eco.toml`
-  on that result gives SIGNOFF PASS (30 checks), the frozen table's 14
-  items and the configuration's record among them, on the rebuilt release
-  database of the second machine.
+- The completion buffer's error injection takes its bit numbers from the
+  CONFIG that armed it. A CONFIG that committed right behind the arming one
+  had its own word struck with its own bit numbers; the checker now loads
+  the buffer's bit numbers with its armed flag, behind a clock gate of
+  their own (15 flops). The bench's `inject` run reads the new case file
+  `config_after_arm`, which fails on the RTL before the mend.
+- The repair stage after routing aims at 15 ps of setup at SS (6942ac2).
+  On this layout the route left +18.5 ps, so it made no setup change.
+- Stage stamps hash their inputs' content without paths (f6ebad0).
 
-Two targets of the release 1.2 job are missed (runs/release_1_2.rst):
-setup at SS is +1.30 ps against the +13.2 ps that the repair stage should
-leave (register to register +24.5 ps; the worst path runs from the
-`cpl_ready` port), and the idle power ratio is 5.91% against release 1.1's
-5.60%, 0.31 points more than the 0.2 allowed. Since 6942ac2 the repair
-stage's setup step aims at 15 ps: rerun from that stage on a copy of the
-rebuilt release build, it gave SIGNOFF PASS with setup +15.48 ps at SS and
-hold +12.54 ps at FF, and every own check, at an idle ratio of 5.95%
-(runs/after_release_1_2.rst). That is not a release. The idle rise lies
-in the tree above the gates, where the clock power step left 34 BUFx12f
-against release 1.1's 23 (read from the step's logs; no run has tested
-it yet); the far-load buffers' own power, as the BUFx2 that the step
-makes them, is not its cause. It stays open.
+Release 1.2 added spare cells (48 groups then, 46 on this layout), an ECO
+round (`make eco-round`, runs/eco_round.rst) that edits or repairs a routed
+database and routes only what it changed, and a metal-only rehearsal
+(`make eco-rehearsal`, `signoff/dfu_eco.toml`, runs/eco_rehearsal.rst). The
+rehearsal and its sign-off configuration stay in the tree outside the build
+and CI. They ran on release 1.2's database, commit 2b66883, where `signoff
+run signoff/dfu_eco.toml` gave SIGNOFF PASS (30 checks, the frozen table's
+14 items among them); the dfu_eco rows of runs/signoff.csv are that run's.
+They have not run on release 1.3's database. Release 1.2 missed setup at SS
+(+1.30 ps) and the idle ratio (5.91%); release 1.3 meets both
+(runs/release_1_2.rst, runs/after_release_1_2.rst).
 
 Release 1.1 adds a repair stage after routing, scan chains stitched again
 after the clock tree by leaf clock net, and a cut in the clock tree's fixed
@@ -76,39 +62,38 @@ slew at TT at three registers and the views' FF check
 
 The outline is a fixed figure of the floorplan script: a die of 149.256 x
 106.92 um (15,958 um2) and a core of 147.096 x 104.76 um, which the netlist
-fills to 51.92% at the floorplan and 56.1% once routed (release 1.2). The script stops when
-a netlist lies more than one point from 52% in that core.
+fills to 52.28% at the floorplan and 56.0% once routed (release 1.3). The
+script stops when a netlist lies more than one point from 52% in that core.
 
 ## Targets and results
 
-Figures are from the database of release 1.2 and the clean-checkout `make
-signoff` run of commit 2b66883 (runs/release_1_2.rst), as recorded in
-runs/signoff.csv, unless the row names another run; the rebuild of ca53ad1
-on the second machine gave the same figures. runs/release_1_2.rst
-sets them against release 1.1's.
+Figures are from the database of release 1.3, built by the clean-checkout
+`make signoff` run of commit 253e942 (runs/release_1_3.rst) and recorded in
+runs/signoff.csv at a0cb200, unless the row names another run.
+runs/release_1_3.rst sets them against release 1.2's.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Function | bit-exact against the reference model | 12 bench runs pass on RTL and netlist | sign-off `bench`, `gatesim` |
 | Coverage | 90% lines and branches | 100% lines, 98.7% branches | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% (three survivors proved equivalent, one of them under an assumption that a bench watch tests) | sign-off `mutants`, `make formal-mutants`, `make serial-watch` |
 | Add/subtract throughput | at least 0.97 per cycle | 1.000 | bench `workload` |
 | Multiply cycles times digits | at most 16.5 | 8 x 2 = 16 | bench `workload` |
-| Size | about 50,000 placed cells (ceiling 100,000) | 56,872 placed (745 of them spare cells), 52,932 synthesized | sign-off `size`, `make spares` |
+| Size | about 50,000 placed cells (ceiling 100,000) | 56,742 placed (714 of them spare cells), 53,261 synthesized | sign-off `size`, `make spares` |
 | Outline | fixed at RTL freeze, 15,958 um2 | 15,958.45 um2 | sign-off `goals` |
-| Setup and hold at SS and FF, both modes | met, 5% OCV | func setup +1.3 ps (SS; register to register +24.5 ps; the job's +13.2 ps missed), hold +12.8 ps (FF); shift setup +895.6 ps. Rerun of 6942ac2 from the repair stage, not a release: setup +15.48 ps (SS), hold +12.54 ps (FF) | sign-off `slack`, `make timing-record`; runs/after_release_1_2.rst |
-| Clock | skew and insertion reported per corner | insertion 286.0 ps mean at SS, 166.8 ps at FF; skew 66.2 ps at SS (release 1.1: 69.2 ps), 37.2 ps at FF; clock slew at most 66.6 ps at SS, 59.0 ps at TT (sign-off's limit 60 ps) | `make clock-report` |
+| Setup and hold at SS and FF, both modes | met, 5% OCV | func setup +18.0 ps (SS; register to register +32.3 ps), hold +11.9 ps (FF); shift setup +911.3 ps | sign-off `slack`, `make timing-record` |
+| Clock | skew and insertion reported per corner | insertion 269.4 ps mean at SS, 156.1 ps at FF; skew 72.0 ps at SS (release 1.2: 66.2 ps), 39.6 ps at FF; clock pin slew at most 48.1 ps at SS, 35.9 ps at TT (sign-off's limit 60 ps) | `make clock-report` |
 | Slew, capacitance, port buffers | Liberty limits, a buffer at each port | no violation | sign-off `electrical` |
-| Static IR drop | 3% per rail | 2.00% (14.0 mV) | sign-off `ir` |
+| Static IR drop | 3% per rail | 2.06% (14.4 mV) | sign-off `ir` |
 | DRC, LVS, routing | clean, signals on M1 to M7 | pass, no wire on M8 or M9 | sign-off `drc`, `lvs`, `routing` |
-| Utilization | 52% at floorplan | 51.92%, 56.1% routed | floorplan script, sign-off `placement` |
-| SLVT share | at most 25% of cells | 1.64% of 56,872 cells | `make vt` |
-| Flops behind clock gates | at least 90% | 99.15% (6,192 of 6,245; the 25 spare flops left out) | `make gating` |
-| Scan | 16 chains, shift checked at scan_out | 16 chains of 390 to 391 flops shift (spare flops on no chain) | `make scan-shift` |
+| Utilization | 52% at floorplan | 52.28%, 56.0% routed | floorplan script, sign-off `placement` |
+| SLVT share | at most 25% of cells | 2.94% of 56,742 cells | `make vt` |
+| Flops behind clock gates | at least 90% | 99.15% (6,207 of 6,260; the 24 spare flops left out) | `make gating` |
+| Scan | 16 chains, shift checked at scan_out | 16 chains of 391 to 392 flops shift (spare flops on no chain) | `make scan-shift` |
 | Reset | no unknown control output after reset | pass, 407 edges | `make fourstate-netlist` |
-| Power ratios | idle 15%, quarter load 40% of full | idle 5.9%, quarter 39.0% (release 1.1: 5.6%, 38.8%; the job's 0.2 points missed at idle) | `make power-ratios` |
+| Power ratios | idle 15%, quarter load 40% of full | idle 5.6%, quarter 39.3% (release 1.2: 5.9%, 39.0%) | `make power-ratios` |
 | Upsets in either copy | retried or hard error, never silent | 5 of 5 netlist runs pass, no silent commit; the aimed run retries 118 of 127 upsets | `make upset-netlist`, runs/upset_netlist.rst |
-| Spare cells | about 1%, every cell within 15 um of a full group and 30 um of a spare flop | 745 cells in 48 groups (1.32%); 14.41 um and 22.49 um at most | `make spares` |
+| Spare cells | about 1%, every cell within 15 um of a full group and 30 um of a spare flop | 714 cells in 46 groups (1.27%); 14.49 um and 22.97 um at most | `make spares` |
 | Views | GDS, LEF, netlist, SPEF, SDC, Liberty at SS and FF | built and read back, slack equal to sign-off's at SS and FF in both modes | `make views`, `make views-check` |
 
 Standard-cell power at the typical corner, from the testbench's activity on
@@ -117,43 +102,33 @@ and each run's operation mix are in doc/integration.rst):
 
 | Run | Window | Counted power | Load-data stage, not counted |
 |---|---|---|---|
-| idle | 2,000 cycles, no packet | 0.739 mW | 0.796 mW |
-| one operation in four | 3,252 cycles, 813 packets | 4.871 mW | 0.826 mW |
-| full load | 1,501 cycles, one add, subtract or compare a cycle | 12.502 mW | 0.710 mW |
+| idle | 2,000 cycles, no packet | 0.674 mW | 0.789 mW |
+| one operation in four | 3,252 cycles, 813 packets | 4.726 mW | 0.818 mW |
+| full load | 1,501 cycles, one add, subtract or compare a cycle | 12.040 mW | 0.704 mW |
 
 The four register-file macros add 3 mW each, an estimate. Flat timing across
 a hierarchy does not apply: the block is one level.
 
 ## Known limits
 
-- Setup at SS is +1.3 ps on release 1.2 against the +13.2 ps that the job
-  asks of the repair stage (release 1.1: +14.1 ps). The worst path runs
-  from the `cpl_ready` port through a hold buffer to the completion FIFO's
-  shift enables; it lost 25 ps to the fanout limit of 64, which deepened
-  that enable tree, and 7 ps to a later mean clock arrival, from which the
-  port budgets count, after the branch balance added 52 buffers below the
-  gates to follow the far-load clock buffers. Release 1.2's repair stage
-  swapped twins for setup only on paths under the slack that it started
-  with. Register to register is +24.5 ps (runs/release_1_2.rst). Since
-  6942ac2 that step aims at 15 ps; a rerun from the repair stage reached
-  +15.48 ps in sign-off (runs/after_release_1_2.rst), but no clean-checkout
-  `make signoff` carries it yet.
-- The idle power ratio is 5.91% on release 1.2 against 5.60% on release
-  1.1, 0.31 points up where the job allows 0.2: the tree above the gates
-  rose from 0.538 to 0.580 mW. Its clock power step made 39 buffers smaller
-  where release 1.1's made 50, and left 34 BUFx12f above the gates against
-  23; on release 1.2's tree it started from 103.3 ps of skew at SS (release
-  1.1: 93.2 ps) under its 6 ps and 2 ps tolerances. The six far-load buffers
-  end as BUFx2, and larger ones read more power in a trial
-  (runs/after_release_1_2.rst). The setup target of 6942ac2 adds 0.04
-  points through 23 SLVT flops. The quarter ratio, 38.96% against 38.79%, stays
-  within 0.2 points; it still misses the 38.0% that release 1.1 aimed at.
-  The rest of the fixed power is the tree above the gates, of which the
-  four macros' clock buffers draw about a fifth on the placed estimate, and
-  the 53 registers behind no gate with their chain of 11 delay buffers; a
-  larger cut needs those behind a clock gate in the RTL (runs/release_1_1.rst).
-- The TT clock slew reads 59.0 ps against sign-off's 60 ps, and the spare
-  reach 14.41 um against 15 um: both pass with little room.
+- Hold at FF is +11.93 ps on release 1.3 (release 1.2: +12.82 ps), and the
+  spare reach 14.49 um against 15 um: both pass with little room.
+- The idle ratio came back to 5.60% on release 1.3 (release 1.2: 5.91%,
+  release 1.1: 5.60%), with 0.510 mW in the tree above the gates against
+  0.580 mW. On this placement one load needed a far-load buffer (six on
+  release 1.2), and the clock power step left 19 BUFx12f above the gates
+  (34 on release 1.2). That fits the reading of release 1.2's logs, but it
+  is one placement against another, not a trial of the cause. The quarter
+  ratio rose from 38.96% to 39.25%, under the specification's 40%, since
+  full load fell more than quarter load. The rest of the fixed power is the
+  tree above the gates, of which the four macros' clock buffers draw about
+  a fifth on the placed estimate, and the 53 registers behind no gate with
+  their chain of delay buffers; a larger cut needs those behind a clock gate
+  in the RTL (runs/release_1_1.rst).
+- The shared issue side, the FPR file and the checker's and completion
+  unit's own registers have no check, since the requirements duplicate only
+  the datapaths. A single upset there can pass unseen; the specification's
+  Pipeline section lists what each check covers.
 - The ECO round routed 136 hold buffers into release 1.1's flow database
   with no violation in 48 minutes (hold at FF 12.23 to 14.31 ps, setup at SS
   14.16 to 13.90 ps), but its router passes cover the whole die at about
@@ -164,7 +139,8 @@ a hierarchy does not apply: the block is one level.
 - The metal-only rehearsal's router does not apply the corner-spacing rule
   against held wires; boxes kept clear work round that one attempt at a
   time, and four of five attempts were needed on release 1.2's database
-  (runs/eco_rehearsal.rst).
+  (runs/eco_rehearsal.rst). The rehearsal has not run on release 1.3's
+  database.
 - The chains follow the leaf clock nets, so the scan hops add up to 26.4 mm
   on the placed estimate, against 11.0 mm when they followed placement
   alone; global routing reads 13.6 mm more wire than release 1.0.
@@ -206,7 +182,7 @@ KLayout and Python 3. The Murphi models need the Debian package `rumur`.
 | `make views` | the hand-off views: GDS, LEF, Liberty for both modes at SS and FF, netlist, SPEF and the SDC of each mode at SS and FF |
 | `make views-check` | each view read back by the tool that uses it (`views-check-selftest` damages each once) |
 | `make timing-record` | the final layout's worst paths by interface group, both modes at SS and FF |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run, the views read back against it, the timing record and the own checks (scan shift, four-state reset, copies, gating, Vt share, spare cells, power ratios, netlist upsets, clock report, floorplan); outside CI. On this 15-core, 47 GB machine, with 8 threads a stage, the release 1.2 run took 3 hours 57 minutes, 111 of them in detailed routing, with a 4-thread job beside it (release 1.1's run: 2 hours 20 minutes, 77 in detailed routing); on the machine that replaced it (also 15 cores and 47 GB) the same run took 3 hours 46 minutes, 115 of them in detailed routing alone on the machine and about 10 lost to one stop and restart; on another machine a clean run of release 1.1 took 330 minutes, about three hours of them in detailed routing. Two detailed routes at once do not fit in 47 GB (about 22 GB each) |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off run, the views read back against it, the timing record and the own checks (scan shift, four-state reset, copies, gating, Vt share, spare cells, power ratios, netlist upsets, clock report, floorplan); outside CI. On this 15-core, 47 GB machine, with 8 threads a stage, the release 1.3 run took 2 hours 18 minutes, 60 of them in detailed routing (release 1.2's run: 3 hours 46 minutes, 115 in detailed routing, on a machine of the same kind; on another machine a clean run of release 1.1 took 330 minutes). Two detailed routes at once do not fit in 47 GB (about 20 GB each) |
 | `make spares` | spare cells of a database (`NETLIST`) by kind and region, and the largest distance from any cell to a full group and to a spare flop |
 | `make eco-round` | one ECO round on a routed database (`ECO_ODB`, `ECO_SPEF`, `ECO_EDITS` or `ECO_HOLD_MARGIN`, `ECO_OUT`), each mode timed before and after |
 | `make eco-rehearsal` | the metal-only rehearsal on the final database, with its own final report and GDS, for `signoff run signoff/dfu_eco.toml` |
