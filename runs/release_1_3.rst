@@ -59,6 +59,27 @@ and wrote the dfu rows of runs/signoff.csv (commit a0cb200). Then
 ``SIGNOFF PASS dfu: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults``, with ``record`` 24 of 24 and ``lock`` among them.
 
+The release run again, with the record
+--------------------------------------
+
+``make signoff`` ran again on a fresh clone of a0cb200 beside the locked
+limits, with an empty build folder, 8 threads a stage, from 18:21 to 20:36
+(2 hours 15 minutes; detailed route 57 minutes, with the record and release
+runs and the layout self-tests of the first database beside it). Between
+253e942 and a0cb200 the RTL, the flow and its settings did not change; the
+testbench added ``config_after_arm``, and runs/signoff.csv holds the new
+record. It gave::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and every own check passed (views-check, timing-record, copies, gating, vt,
+spares, fourstate-netlist, scan-shift, power-ratios, upset-netlist,
+clock-report, check-floorplan). Of the sign-off report's 106 figures, only
+the RTL simulation time differs from the first run; the clock power step's,
+the repair stage's and the leakage stage's lines, and the power groups, are
+the same to the last digit.
+
 Before and after
 ----------------
 

@@ -31,3 +31,4 @@ rehearsal_1_2_signed,2026-12-26,ca53ad1,metal-only rehearsal on the rebuilt rele
 setup_target_rerun,2026-12-26,6942ac2,make signoff rerun from the repair stage after routing on a copy of the rebuilt release 1.2 build folder (45 faster twins; SIGNOFF PASS and every own check; idle ratio 5.95%),15.5,0.0,12.5,0,0,7464.3,56572
 release_1_3,2026-12-26,253e942,whole make signoff from a clean checkout (every own check PASS; sign-off FAIL on record alone: wire length 4.7% under release 1.2's recorded figure; idle ratio 5.60%),18.0,0.0,11.9,0,0,7452.1,56442
 release_1_3_record,2026-12-26,a0cb200,signoff --record (SIGNOFF PASS 28) then --release (SIGNOFF PASS 29 with record 24 of 24) on the database of the run above,18.0,0.0,11.9,0,0,7452.1,56442
+release_1_3_repeat,2026-12-26,a0cb200,whole make signoff from a clean checkout with the new record (SIGNOFF PASS 29 with lock and record; every own check PASS; figures equal to release_1_3),18.0,0.0,11.9,0,0,7452.1,56442

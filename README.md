@@ -10,15 +10,16 @@ queue. The block is one flat hard macro, `dfu`, on ASAP7 at 800 MHz, with about
 
 ![Final layout of dfu, release 1.3: datapath copy A (red, north), copy B (blue, south), FPR file (light green, east of centre), issue (dark green, west), completion (orange, east), checker (purple), load-data stage (yellow, north edge), clock and repair buffers and spare cells (grey), register-file macros (dark grey, corners)](doc/images/final.png)
 
-**Status: release 1.3 is commit 253e942; releases 1.2 (2b66883), 1.1
-(a04ad2a) and 1.0 (0ecd84a) stay as they were.** Every target is met.
-A `make signoff` on a fresh clone of 253e942 with an empty build folder
-passed every own check and every sign-off check but `record`, which still
-held release 1.2's wire length (4.7% more than the new layout's).
-`signoff run signoff/dfu.toml --record` on that database then gave SIGNOFF
-PASS and wrote runs/signoff.csv (commit a0cb200), and `--release` passed
-on it. Commits after a0cb200 change only documents and run records
-(runs/release_1_3.rst). Release 1.3 changes, from release 1.2:
+**Status: release 1.3 is commit a0cb200; releases 1.2 (2b66883), 1.1
+(a04ad2a) and 1.0 (0ecd84a) stay as they were.** Every target is met. A
+`make signoff` on a fresh clone of a0cb200 with an empty build folder gave
+SIGNOFF PASS (29 checks, `record` and `lock` among them) and passed every
+own check. Its figures equal, to the last digit, those of the first
+clean-checkout run of the same layout inputs (commit 253e942), whose
+sign-off failed only `record` against release 1.2's wire length; `--record`
+and `--release` on that database then passed (runs/release_1_3.rst).
+Commits after a0cb200 change only documents and run records. Release 1.3
+changes, from release 1.2:
 
 - The completion buffer's error injection takes its bit numbers from the
   CONFIG that armed it. A CONFIG that committed right behind the arming one
@@ -68,8 +69,9 @@ script stops when a netlist lies more than one point from 52% in that core.
 ## Targets and results
 
 Figures are from the database of release 1.3, built by the clean-checkout
-`make signoff` run of commit 253e942 (runs/release_1_3.rst) and recorded in
-runs/signoff.csv at a0cb200, unless the row names another run.
+`make signoff` runs of commits 253e942 and a0cb200 (runs/release_1_3.rst),
+which gave the same figures, and recorded in runs/signoff.csv at a0cb200,
+unless the row names another run.
 runs/release_1_3.rst sets them against release 1.2's.
 
 | Target | Specification | Measured | Run, commit |
@@ -182,7 +184,7 @@ KLayout and Python 3. The Murphi models need the Debian package `rumur`.
 | `make views` | the hand-off views: GDS, LEF, Liberty for both modes at SS and FF, netlist, SPEF and the SDC of each mode at SS and FF |
 | `make views-check` | each view read back by the tool that uses it (`views-check-selftest` damages each once) |
 | `make timing-record` | the final layout's worst paths by interface group, both modes at SS and FF |
-| `make signoff` | everything above from a clean checkout, then the whole sign-off run, the views read back against it, the timing record and the own checks (scan shift, four-state reset, copies, gating, Vt share, spare cells, power ratios, netlist upsets, clock report, floorplan); outside CI. On this 15-core, 47 GB machine, with 8 threads a stage, the release 1.3 run took 2 hours 18 minutes, 60 of them in detailed routing (release 1.2's run: 3 hours 46 minutes, 115 in detailed routing, on a machine of the same kind; on another machine a clean run of release 1.1 took 330 minutes). Two detailed routes at once do not fit in 47 GB (about 20 GB each) |
+| `make signoff` | everything above from a clean checkout, then the whole sign-off run, the views read back against it, the timing record and the own checks (scan shift, four-state reset, copies, gating, Vt share, spare cells, power ratios, netlist upsets, clock report, floorplan); outside CI. On this 15-core, 47 GB machine, with 8 threads a stage, the release 1.3 runs took 2 hours 18 and 2 hours 15 minutes, 60 and 57 of them in detailed routing (release 1.2's run: 3 hours 46 minutes, 115 in detailed routing, on a machine of the same kind; on another machine a clean run of release 1.1 took 330 minutes). Two detailed routes at once do not fit in 47 GB (about 20 GB each) |
 | `make spares` | spare cells of a database (`NETLIST`) by kind and region, and the largest distance from any cell to a full group and to a spare flop |
 | `make eco-round` | one ECO round on a routed database (`ECO_ODB`, `ECO_SPEF`, `ECO_EDITS` or `ECO_HOLD_MARGIN`, `ECO_OUT`), each mode timed before and after |
 | `make eco-rehearsal` | the metal-only rehearsal on the final database, with its own final report and GDS, for `signoff run signoff/dfu_eco.toml` |
