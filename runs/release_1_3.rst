@@ -78,7 +78,12 @@ spares, fourstate-netlist, scan-shift, power-ratios, upset-netlist,
 clock-report, check-floorplan). Of the sign-off report's 106 figures, only
 the RTL simulation time differs from the first run; the clock power step's,
 the repair stage's and the leakage stage's lines, and the power groups, are
-the same to the last digit.
+the same to the last digit. ``signoff run signoff/dfu.toml --release`` on
+this database, from the same clone, gave ``SIGNOFF PASS dfu: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``.
+
+A clean clone of commit 2509dc0 passed ``.ci/run`` with an empty HOME in
+15 minutes (``7 passed, 0 failed``), beside that release run.
 
 Before and after
 ----------------

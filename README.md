@@ -14,7 +14,8 @@ queue. The block is one flat hard macro, `dfu`, on ASAP7 at 800 MHz, with about
 (a04ad2a) and 1.0 (0ecd84a) stay as they were.** Every target is met. A
 `make signoff` on a fresh clone of a0cb200 with an empty build folder gave
 SIGNOFF PASS (29 checks, `record` and `lock` among them) and passed every
-own check. Its figures equal, to the last digit, those of the first
+own check, and `--release` then passed on its database. Its figures
+equal, to the last digit, those of the first
 clean-checkout run of the same layout inputs (commit 253e942), whose
 sign-off failed only `record` against release 1.2's wire length; `--record`
 and `--release` on that database then passed (runs/release_1_3.rst).
